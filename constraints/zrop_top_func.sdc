@@ -73,6 +73,24 @@ set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 450 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
+# Chains 0 to 7 run from their scan_in port through a slice to their
+# scan_out port, across about 650 um of the die and the slice's own scan
+# arc. In func mode scan_en is held at 0 (case analysis above): scan_in
+# reaches only scan flops' SI pins, which the flops ignore while SE is 0,
+# and scan_out is a test output that the GPU leaves unread outside shift
+# (doc/integration.rst). Their setup checks in func are therefore false;
+# they are timed in shift (constraints/zrop_top_shift.sdc), and their hold
+# checks stay in func. scripts/check_scan_func.tcl shows on the final
+# netlists that these ports reach and leave only scan pins.
+set slice_scan_in {}
+set slice_scan_out {}
+foreach chain {0 1 2 3 4 5 6 7} {
+  lappend slice_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend slice_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_false_path -setup -from $slice_scan_in
+set_false_path -setup -to $slice_scan_out
+
 # ----------------------------------------------------------------------------
 # hclk interfaces
 # ----------------------------------------------------------------------------

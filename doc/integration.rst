@@ -329,6 +329,14 @@ about 40.2 us for 4,024. Whether a chain inverts depends on the number of
 flops and inverters in it; ``make scan-flush-top`` traces each chain, reports
 its parity and flushes it.
 
+Outside shift (scan_en at 0) the GPU must leave scan_out unread and may drive
+scan_in with any value: the scan flops then pass their D inputs and ignore SI.
+On that ground the func constraints make the setup checks of chains 0 to 7
+false (they cross about 650 um of the die and a slice); their hold checks stay,
+and shift mode times them in full. ``make check-scan-func`` shows on the final
+databases that scan_in[0..7] reach only the slices' scan_in pins and, inside
+the slice, only SI pins, and that every scan_out is driven by a scan flop.
+
 9 Spine buses
 =============
 

@@ -116,13 +116,36 @@ flat-timing: $(FLAT_INPUTS)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Scan ports in func mode
+# ----------------------------------------------------------------------------
+# The ground of the top's false setup checks on chains 0 to 7
+# (constraints/zrop_top_func.sdc): scan ports reach and leave scan pins only,
+# at both levels (scripts/check_scan_func.tcl).
+SCAN_FUNC_SLICE_DB ?= $(SLICE_BUILD)/6_final.odb
+SCAN_FUNC_TOP_DB   ?= $(TOP_BUILD)/6_final.odb
+
+# scan_func LEVEL DATABASE LOG
+define scan_func
+CHECK_LEVEL=$(1) CHECK_DB=$(2) SLICE=$(SLICE) $(OPENROAD) -exit -no_init scripts/check_scan_func.tcl \
+  > $(3) 2>&1 || status=1; \
+grep -E '^(PASS|FAIL)|SCAN FUNC CHECK' $(3) || { echo "SCAN FUNC CHECK FAILED: no result in $(3)"; status=1; };
+endef
+
+.PHONY: check-scan-func
+check-scan-func: $(SCAN_FUNC_SLICE_DB) $(SCAN_FUNC_TOP_DB)
+	@mkdir -p $(SLICE_BUILD)/logs $(TOP_BUILD)/logs; status=0; \
+	$(call scan_func,slice,$(SCAN_FUNC_SLICE_DB),$(SLICE_BUILD)/logs/check_scan_func.log) \
+	$(call scan_func,top,$(SCAN_FUNC_TOP_DB),$(TOP_BUILD)/logs/check_scan_func.log) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # Every step runs even after a failure, so that one run shows every miss.
 SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_STEPS := signoff-slice check-slice scan-flush-slice \
   signoff-top check-channel-top check-busplan-top check-slvt-top scan-flush-top \
-  scan-flush-top-sdf flat-timing
+  scan-flush-top-sdf flat-timing check-scan-func
 
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: slice-views

@@ -11,8 +11,10 @@ read_db $::env(INPUT_DB)
 # ----------------------------------------------------------------------------
 # Moving port registers between clock buffers after the tree left some leaf
 # and port clock buffers without loads, and their nets with stale guides
-# that miss the driver (DRT-0222 on 8 pins). Such buffers go, and every net
-# is routed globally once more.
+# that miss the driver (DRT-0222 on 8 pins). Such buffers go, and where
+# any went every net is routed globally once more. The port register pass
+# now leaves no leaf buffer empty (flow/slice_global_route.tcl), so the
+# guides of the global route stage normally stand as they are.
 set block [ord::get_db_block]
 set unloaded 0
 set found 1
@@ -41,12 +43,14 @@ while {$found} {
 }
 report_summary "route guides: $unloaded buffers without loads removed"
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_ROUTE_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
+if {$unloaded > 0} {
+  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations 50 \
+    -congestion_report_file $reports/$::env(STAGE)_congestion.rpt -verbose
 }
-pin_access
-global_route -congestion_iterations 50 \
-  -congestion_report_file $reports/$::env(STAGE)_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -62,6 +62,7 @@ SLICE_REPAIR_CORNERS       := SS FF
 SLICE_SETUP_MARGIN         := 20
 SLICE_ROUTE_SETUP_MARGIN   := 40
 SLICE_ROUTE_PORT_WINDOW    := 20
+SLICE_ROUTE_PORT_FANOUT    := 12
 SLICE_HOLD_MARGIN          := 15
 
 # Routing: M2 to M6 for wires, M1 for pin access only. The clock tree keeps
@@ -79,6 +80,9 @@ SLICE_ROUTE_ADJUSTMENTS := M2 0.3 M3 0.15 M4 0.15 M5 0.1 M6 0.05
 # which flat timing reads hold inside the slice worse than the slice alone.
 SLICE_ECO_SETUP_MARGIN := 5
 SLICE_ECO_HOLD_MARGIN  := 5
+# Cells within this distance (um) of a changed cell in its row get their
+# nets drawn again (flow/slice_eco.tcl)
+SLICE_ECO_NEIGHBOUR_DISTANCE := 0.5
 
 # The ECO's detailed route stopped with DRT-1231 (pins of untouched flops
 # without access points) after 33 minutes in the third build, so the final
@@ -176,6 +180,7 @@ slice-global-route: slice-cts
 	    ROUTE_ADJUSTMENTS="$(SLICE_ROUTE_ADJUSTMENTS)" \
 	    SETUP_MARGIN=$(SLICE_ROUTE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
 	    PORT_CLOCK_BUFFER=$(SLICE_MACRO_BUFFER) PORT_CLOCK_WINDOW=$(SLICE_ROUTE_PORT_WINDOW) \
+	    PORT_CLOCK_PARENT_FANOUT=$(SLICE_ROUTE_PORT_FANOUT) \
 	    $(OPENROAD_RUN) flow/slice_global_route.tcl && \
 	  env $(SLICE_ENV) STAGE=7_global_route OUTPUT_DB=$(SLICE_BUILD)/7_global_route.odb \
 	    TIMING_CORNERS="$(SLICE_REPAIR_CORNERS)" PORT_CLOCK_DB=$(SLICE_BUILD)/7_0_port_clock.odb \
@@ -200,6 +205,7 @@ slice-eco: slice-route
 	    TIMING_CORNERS="$(SLICE_REPAIR_CORNERS)" \
 	    ROUTE_LAYERS=$(SLICE_ROUTE_LAYERS) CLOCK_ROUTE_LAYERS=$(SLICE_CLOCK_LAYERS) \
 	    SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+	    ECO_NEIGHBOUR_DISTANCE=$(SLICE_ECO_NEIGHBOUR_DISTANCE) \
 	    $(OPENROAD_RUN) flow/slice_eco.tcl
 
 # The SRAM layout is streamed from the kit's LEF at run time, into the build

@@ -45,6 +45,11 @@ report_clock_skew -hold >> $reports/$::env(STAGE)_clock.rpt
 # a late one moves up to its leaf buffer's input net, where that net is not
 # early itself. Both are repeated until the registers lie within
 # PORT_CLOCK_WINDOW ps of the mean or nothing is left to change.
+# A move may neither empty a leaf buffer nor load its input net beyond
+# PORT_CLOCK_PARENT_FANOUT sinks: without those bounds the third build
+# moved 140 registers onto level-one nets (one of them 92 loads, 112 fF,
+# 424 ps of slew at TT) and left leaf buffers without loads, whose nets
+# then stopped the detailed router (DRT-0222; runs/closure_build.rst).
 proc register_mean {} {
   set latencies {}
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
@@ -83,8 +88,10 @@ foreach cell [concat \
 
 set window $::env(PORT_CLOCK_WINDOW)
 set buffer_master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
+set parent_fanout $::env(PORT_CLOCK_PARENT_FANOUT)
 set added 0
 set moved 0
+set refused 0
 for {set round 0} {$round < 3} {incr round} {
   set mean [register_mean]
   set early [dict create]
@@ -124,6 +131,15 @@ for {set round 0} {$round < 3} {incr round} {
     set input_pin [get_pins -of_objects $driver -filter "name == A"]
     if {[get_property $input_pin arrival_max_rise] < $mean - $window} continue
     set parent [[sta::sta_to_db_pin $input_pin] getNet]
+    set leaf_net [$iterm getNet]
+    if {[llength [$parent getITerms]] - 1 >= $parent_fanout} {
+      incr refused
+      continue
+    }
+    if {[llength [$leaf_net getITerms]] - 1 <= 2} {
+      incr refused
+      continue
+    }
     $iterm disconnect
     $iterm connect $parent
     incr moved
@@ -140,9 +156,9 @@ for {set round 0} {$round < 3} {incr round} {
 
 set mean [register_mean]
 set port_latencies [lmap entry $port_pins {get_property [lindex $entry 1] arrival_max_rise}]
-report_summary [format "global route: %d port registers at %.1f to %.1f ps, mean %.1f ps, %d buffers added, %d registers moved up" \
+report_summary [format "global route: %d port registers at %.1f to %.1f ps, mean %.1f ps, %d buffers added, %d registers moved up, %d moves refused by the fanout bounds" \
   [llength $port_pins] [tcl::mathfunc::min {*}$port_latencies] [tcl::mathfunc::max {*}$port_latencies] \
-  $mean $added $moved]
+  $mean $added $moved $refused]
 
 # ----------------------------------------------------------------------------
 # Checkpoint

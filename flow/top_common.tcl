@@ -109,6 +109,32 @@ proc adopt_into_regions {fill_limit} {
   return "$adopted loose cells joined their region, $left left outside full regions"
 }
 
+# Fences serve placement. Once every fenced cell is placed and legal, they
+# are released before the repairs on the global route: repair_timing legalises
+# its hold buffers itself within 500 sites and 100 rows, and a buffer that
+# joins no group finds no legal row there, since the station fences span the
+# spine's full width between the slices and the blend output fence the north
+# strip's (DPL-0036 in the third build, 55 hold endpoints left at FF;
+# runs/closure_build.rst). Legalisation after the release moves fenced cells
+# only where a new cell overlaps them.
+proc release_regions {} {
+  set block [ord::get_db_block]
+  set regions 0
+  set members 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+        incr members
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr regions
+  }
+  return "$regions fences released ($members cells)"
+}
+
 proc legalise {title} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {

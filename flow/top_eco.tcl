@@ -91,6 +91,44 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Cells beside a new or resized cell keep their places, but their pins'
+# access changes with the neighbour. Left with their old wires, such pins
+# stopped the ECO's detailed route with DRT-1231 (pin without access point)
+# in the slice's third build, on flops that repair had not touched. Their nets are
+# therefore drawn again as well: every cell whose outline comes within
+# ECO_NEIGHBOUR_DISTANCE of a changed cell's outline in its row.
+set reach [expr {round($::env(ECO_NEIGHBOUR_DISTANCE) * [$block getDbUnitsPerMicron])}]
+set changed_boxes [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    dict lappend changed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set row_y [$box yMin]
+  if {![dict exists $changed_boxes $row_y]} {
+    continue
+  }
+  foreach span [dict get $changed_boxes $row_y] {
+    lassign $span x_low x_high
+    if {[$box xMax] >= $x_low - $reach && [$box xMin] <= $x_high + $reach} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
+          dict set touched_nets [$net getName] $net
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
+report_summary "eco: $neighbours nets of neighbouring cells drawn again"
+
 # Nets whose pins moved or changed lose their wires, so that the router
 # draws them again from the incremental global route
 set removed 0
@@ -113,10 +151,28 @@ set drc_report $reports/6_eco_drc.rpt
 if {$new_cells + $resized_cells == 0} {
   report_summary "eco: nothing to repair, the routed database is kept"
 } else {
-detailed_route \
-  -output_drc $drc_report \
-  -droute_end_iter 40 \
-  -verbose 1
+# Should a pin still lack an access point (DRT-1231), the nets on that
+# cell lose their wires and the router runs once more.
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1} message]} {
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: DRT-1231 on $pin_name, whose cell is not in the block: $message"
+  }
+  set again 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr again
+    }
+  }
+  report_summary "eco: DRT-1231 on $pin_name, $again wires of its cell removed, route again"
+  detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
+}
 
 set markers 0
 if {[file exists $drc_report]} {

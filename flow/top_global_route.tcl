@@ -46,8 +46,9 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-# New buffers are legalised as in placement, off the slices and into the
-# regions that have room.
+# The fences are released first (flow/top_common.tcl), and new buffers are
+# legalised off the slices.
+report_summary "global route: [release_regions]"
 repair_design
 global_route -start_incremental
 legalise "global route repair_design"
@@ -59,10 +60,8 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 # repair_timing legalises its hold buffers itself, within 500 sites and 100
-# rows. Buffers dropped inside a station's fence between two slices found no
-# free site in that reach (DPL-0036 on four buffers at g_near_mask[1]), so a
-# failure there is caught, the project's legalisation (which lets a loose
-# cell join the fence it sits in) places them, and the repair runs once more.
+# rows. Should that still fail (DPL-0036), the failure is caught, the
+# project's legalisation places the buffers, and the repair runs once more.
 foreach attempt {1 2} {
   set failed [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10} message]
   global_route -start_incremental
