@@ -77,5 +77,47 @@ if {$::env(WRITE_LEF)} {
     odb::dbObstruction_create $block $m6 [$die xMin] $y [$die xMax] [$die yMax]
   }
   write_abstract_lef $views/$design.lef
-  report_summary "abstract: $views/$design.lef, [llength $bands] M6 bands open for the top"
+
+  # write_abstract_lef also draws obstructions on the implant layers from
+  # the placed cells, which differ between the clock tree's and the routed
+  # slice (fill cells), while pins and metal obstructions are fixed by the
+  # floorplan. The abstract keeps the routing and cut layers only, so that
+  # the view of the clock tree stage, which the top is placed against, and
+  # the routed view are the same LEF; the implants are in the slice's GDS,
+  # which the top's layout merges and its DRC reads.
+  set kept_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend kept_layers [$layer getName]
+    }
+  }
+  set handle [open $views/$design.lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set out {}
+  set in_obs 0
+  set keep 1
+  set dropped {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set in_obs 1
+      set keep 1
+    } elseif {$in_obs && [lindex $words 0] eq "END"} {
+      set in_obs 0
+      set keep 1
+    } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+      set keep [expr {[lindex $words 1] in $kept_layers}]
+      if {!$keep && [lindex $words 1] ni $dropped} {
+        lappend dropped [lindex $words 1]
+      }
+    }
+    if {$keep} {
+      lappend out $line
+    }
+  }
+  set handle [open $views/$design.lef w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
+  report_summary "abstract: $views/$design.lef, [llength $bands] M6 bands open for the top, obstructions left out on [join $dropped {, }]"
 }

@@ -18,14 +18,15 @@ TOP_SDC_SHIFT := constraints/zrop_top_shift.sdc
 
 # Slice views of the routed slice; TOP_SLICE_VIEWS=DIR takes views with the
 # same file names from elsewhere. The stages up to placement take
-# TOP_PLACE_VIEWS, the same views unless another set is named. With
-# TOP_PLACE_VIEWS=$(SLICE_CTS_VIEWS) the top is placed while the slice is
-# routed, and the clock tree and every later stage read the routed slice's
-# timing views. The top's database then keeps the clock tree views' LEF,
-# whose implant obstructions differ from the routed LEF's, and the sign-off
-# macros check fails on that (runs/top_final.rst).
+# TOP_PLACE_VIEWS, the views of the slice's clock tree stage, so that the
+# top is placed while the slice is routed; the clock tree and every later
+# stage read the routed slice's timing views. The abstract LEF keeps routing
+# and cut layers only (flow/abstract.tcl), so both views' LEFs are the same
+# file, and the top's database holds the LEF that sign-off compares with
+# (with implant obstructions in it, they differed: runs/top_final.rst). The
+# tree stage stops if the two LEFs differ.
 TOP_SLICE_VIEWS ?= $(SLICE_BUILD)/views
-TOP_PLACE_VIEWS ?= $(TOP_SLICE_VIEWS)
+TOP_PLACE_VIEWS ?= $(SLICE_CTS_VIEWS)
 TOP_SLICE_LEF   := $(TOP_SLICE_VIEWS)/$(SLICE).lef
 TOP_SLICE_LIB   := $(TOP_SLICE_VIEWS)/$(SLICE)_slow.lib
 TOP_PLACE_LEF   := $(TOP_PLACE_VIEWS)/$(SLICE).lef
@@ -208,6 +209,7 @@ top-place: top-global-place
 	    klayout -zz -r flow/top_image.py'
 
 top-cts: top-place top-slice-views
+	@cmp -s $(TOP_PLACE_LEF) $(TOP_SLICE_LEF) || { echo "top-cts: the placement's slice LEF $(TOP_PLACE_LEF) differs from the routed slice's $(TOP_SLICE_LEF)"; exit 1; }
 	@$(STAGE) 5_cts $(TOP_BUILD) $(TOP_BUILD)/5_cts.odb \
 	  flow/top_cts.tcl flow/top_common.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) \
 	  $(TOP_SDC_FUNC) $(TOP_BUILD)/4_place.odb -- \
