@@ -292,7 +292,7 @@ top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route) top-slice-gds
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: check-channel-top check-busplan-top check-slvt-top
+.PHONY: check-channel-top check-busplan-top check-slvt-top check-floorplan-top
 
 TOP_CHECK_DB ?= $(TOP_BUILD)/6_final.odb
 
@@ -305,6 +305,11 @@ check-busplan-top:
 	@CHECK_DB=$(TOP_CHECK_DB) SLICE=$(SLICE) $(TOP_OPENROAD_RUN) scripts/check_busplan.tcl \
 	  > $(TOP_BUILD)/logs/check_busplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|N/A)|BUS PLAN CHECK' $(TOP_BUILD)/logs/check_busplan.log; exit $$status
+
+check-floorplan-top:
+	@CHECK_LEVEL=top CHECK_STAGE=routed CHECK_DB=$(TOP_CHECK_DB) $(TOP_OPENROAD_RUN) scripts/check_floorplan.tcl \
+	  > $(TOP_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|FLOORPLAN CHECK' $(TOP_BUILD)/logs/check_floorplan.log; exit $$status
 
 check-slvt-top:
 	@CHECK_DB=$(TOP_CHECK_DB) $(TOP_OPENROAD_RUN) scripts/check_slvt.tcl \

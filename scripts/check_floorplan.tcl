@@ -52,6 +52,7 @@ switch $level {
     set pin_sides {* east}
     set chains 2
     set reserved_m6 [expr {1.0 / 3.0}]
+    set macro_halo {}
   }
   top {
     set utilisation_range {}
@@ -59,8 +60,9 @@ switch $level {
     set pin_layers {M4 M5 M6 M7}
     set pin_sides {rast_* south bin_* south blend_* north ahb_* west scan_* west
                    clk west hclk west rst_n west hresetn west}
-    set chains 9
+    set chains 13
     set reserved_m6 0
+    set macro_halo {2.16 1.08}
   }
   default {
     error "CHECK_LEVEL must be slice or top"
@@ -92,7 +94,7 @@ foreach inst $blocks {
   set box [$inst getBBox]
   verdict "block grid [$inst getName]" \
     [expr {[on_grid [um [$box xMin]] 1.728] && [on_grid [um [$box yMin]] 8.64] &&
-           [on_grid [um [$box dx]] 1.728] && [on_grid [um [$box dy]] 8.64]}] \
+           [on_grid [um [$box getDX]] 1.728] && [on_grid [um [$box getDY]] 8.64]}] \
     [format "origin (%.3f, %.3f), %s" [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]
 }
 
@@ -137,7 +139,24 @@ foreach inst $macros {
       set keepout [$blockage getBBox]
     }
   }
-  if {$keepout eq ""} {
+  if {$keepout eq "" && [llength $macro_halo]} {
+    # The top keeps its macros clear by rows cut back by the halo
+    lassign $macro_halo halo_x halo_y
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - round($halo_x * $dbu)}]
+    set y1 [expr {[$box yMin] - round($halo_y * $dbu)}]
+    set x2 [expr {[$box xMax] + round($halo_x * $dbu)}]
+    set y2 [expr {[$box yMax] + round($halo_y * $dbu)}]
+    set intruders 0
+    foreach cell $cells {
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMin] < $x2 && $x1 < [$cell_box xMax] && [$cell_box yMin] < $y2 && $y1 < [$cell_box yMax]} {
+        incr intruders
+      }
+    }
+    verdict "keep-out $name" [expr {$intruders == 0}] \
+      [format "halo %.2f x %.2f um, %d cells inside" $halo_x $halo_y $intruders]
+  } elseif {$keepout eq ""} {
     verdict "keep-out $name" 0 "no placement blockage"
   } elseif {!$legal} {
     set margin [expr {[$keepout getDX] - [[$inst getBBox] getDX]}]
@@ -341,6 +360,10 @@ proc scan_successor {net out_name} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $inst]
       }
+      if {[[$inst getMaster] isBlock] &&
+          [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> block_chain]} {
+        return [list block $inst $block_chain]
+      }
       if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -361,11 +384,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last ""
   set reached_out 0
   set broken ""
+  set blocks_passed {}
   while {$net ne "NULL"} {
-    lassign [scan_successor $net "scan_out\[$chain\]"] kind object
+    lassign [scan_successor $net "scan_out\[$chain\]"] kind object block_chain
     if {$kind eq "port"} {
       set reached_out 1
       break
+    }
+    # A slice's own chain is checked at the slice, so it is passed whole
+    if {$kind eq "block"} {
+      if {[$object getName] in $blocks_passed} {
+        set broken "loops through [$object getName]"
+        break
+      }
+      lappend blocks_passed [$object getName]
+      set net [[$object findITerm "scan_out\[$block_chain\]"] getNet]
+      continue
     }
     if {$kind ne "flop"} {
       set broken "open after [expr {$last eq "" ? "scan_in" : $last}]"
@@ -383,8 +417,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   incr visited $length
   set synchronizer_end [string match *sync*meta* $last]
-  verdict "scan chain $chain" [expr {$reached_out && $length > 0 && !$synchronizer_end}] \
-    "$length flops, reaches scan_out\[$chain\] $reached_out $broken"
+  verdict "scan chain $chain" [expr {$reached_out && ($length > 0 || [llength $blocks_passed]) && !$synchronizer_end}] \
+    "$length flops[expr {[llength $blocks_passed] ? " and the chain of [join $blocks_passed {, }]" : ""}], reaches scan_out\[$chain\] $reached_out $broken"
 }
 set flop_count [dict size $scan_flops]
 verdict "scan coverage" [expr {$visited == $flop_count}] "$visited of $flop_count scan flops in chains"
