@@ -270,10 +270,10 @@ top-slice-gds:
 	@[ -f $(TOP_SLICE_GDS) ] || $(MAKE) --no-print-directory slice-final
 
 # The plane buffer SRAM layout is streamed from the kit's LEF at run time
-# The ECO's detailed route is as long as the first and can stop on pins
-# without access points (the slice's did, runs/closure_build.rst), so the
-# final stage takes the routed database unless TOP_ECO=1.
-TOP_ECO          ?= 0
+# The ECO redraws the nets of the changed cells' neighbours and retries once
+# on a pin without access point (the slice's stopped on one,
+# runs/closure_build.rst). TOP_ECO=0 takes it out of the chain.
+TOP_ECO          ?= 1
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),6_eco,6_route)
 
 top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route) top-slice-gds
