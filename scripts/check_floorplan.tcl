@@ -59,7 +59,7 @@ switch $level {
     set max_layer M7
     set pin_layers {M4 M5 M6 M7}
     set pin_sides {rast_* south bin_* south blend_* north ahb_* west scan_* west
-                   clk west hclk west rst_n west hresetn west}
+                   clk south hclk west rst_n south hresetn west}
     set chains 13
     set reserved_m6 0
     set macro_halo {2.16 1.08}
