@@ -665,12 +665,158 @@ pulse is registered from the pending state, which the COMMAND write enters
 at the edge that takes the copy, so the pulse still follows the copy by at
 least one edge and the copy cannot change in the edge that the mutant skips.
 
-8 Open
+8 Survivors of the sign-off draws
+=================================
+
+8.1 Runs
+--------
+
+The three survivors of the top's two draws were examined again on the RTL of
+commit 127927b, from the project's root with two cores per run:
+
+::
+
+   signoff run signoff/zrop_top.toml --only mutants -j 2 --seed 1 --out build/signoff/mut_seed1_before
+   signoff run signoff/zrop_top.toml --only mutants -j 2 --out build/signoff/mut_default_before
+   signoff run signoff/zrop_top.toml --only bench   -j 2 --out build/signoff/mut_bench
+   signoff run signoff/zrop_top.toml --only mutants -j 2 --out build/signoff/mut_default
+   signoff run signoff/zrop_top.toml --only mutants -j 2 --seed 1 --out build/signoff/mut_seed1
+
+No bench test could be written for any of them that stays within the
+interface, so the bench and the RTL are unchanged and the second pair of
+draws repeats the first. The reasons are given below, one survivor to a
+section. The draws name them as follows::
+
+   survivor 18 (all): rtl/zrop_top_station.sv:35: g_near_mask[0].u_mask_station.rst_n stuck at 0 in '!rst_n', in the logic of g_pair[0].u_store_data_station.data_enable
+   survivor 91 (control): rtl/zrop_top_command.sv:82: 'idle_count == IDLE_COUNT_BITS'(IDLE_WAIT)' stuck at 1, in the logic of u_command.settled
+   survivor 108 (control): rtl/zrop_top_station.sv:35: g_pair[0].u_config_station.valid_in inverted in '(|valid_in) | (|valid_out)', in the logic of g_pair[0].u_config_station.data_enable
+
+Mutant 18 is named after the mask station's reset net because every station
+shares core_rst_n.
+
+The following table gives the results. Both pairs of draws ran on the same
+sources.
+
+=======================  ===================================  ===================================
+Check                    First (mut\_\*\_before)              Second (mut\_\*)
+=======================  ===================================  ===================================
+default draw, all        29 of 30, 1 proved, survivor 18      29 of 30, 1 proved, survivor 18
+default draw, control    20 of 20                             20 of 20
+seed 1, all              30 of 30, 1 proved, 2 set aside      30 of 30, 1 proved, 2 set aside
+seed 1, control          18 of 20, survivors 91 and 108       18 of 20, survivors 91 and 108
+bench, top               the draws' own runs pass             16 of 16 items (mut_bench)
+default draw time        746 s                                714 s
+seed-1 draw time         884 s                                836 s
+=======================  ===================================  ===================================
+
+The bench check took 43 s with two cores (rtl_simulation_s 11.4). The
+machine was shared with other runs throughout (load average 3 to 10), so
+these times are not comparable with those of earlier sections.
+
+The claims below were checked in RTL copies under build/mut_exp (not
+committed), each with one mutant written into the source, and with a monitor
+in a copy of the bench that reads the internal nets named in each section.
+Every copy passed all twelve runs.
+
+8.2 Store-data station reset term (18)
+--------------------------------------
+
+The mutant leaves g_pair[0].u_store_data_station's data register (return_data
+of pair 0) out of the core reset unless the station's clock gate is open at
+the reset edge, which needs valid_in or valid_out to be 1.
+
+From the zero start that the check's proof uses, the register is nonzero only
+in the cycle in which valid_out is 1. A slice drives store_data zero when it
+is not valid (interface 7.1), and the station loads that zero bus at the edge
+after its last valid. A reset edge with the gate closed therefore finds the
+register at zero already, and both designs agree in every cycle. The proof
+of this finished in about 25 s in earlier runs (3.5) and stopped at its CPU
+limit of 31 s in mut_default_before and mut_default, so the mutant is counted
+as a survivor.
+
+From an arbitrary power-up state the register can keep a leftover value
+through the reset. return_data of both pairs is ORed into the store
+sequencer, which writes it into its FIFO only with return_valid. A leftover
+would reach bin_store_data only if pair 1 returned a beat before pair 0's
+next return had replaced it. That cannot happen, because every store starts
+at beat index 0, which is quad 0 and so slice 0 (interface 6). Requests leave
+in index order at one per cycle at most, and both pairs have one request
+station, one store-data station and the same STORE_LATENCY. Slice 0's return
+therefore replaces the leftover two edges before pair 1 can return anything.
+From then on the register is nonzero only while return_valid[0] is 1, as
+from the zero start, and the two pairs never return in the same cycle.
+
+The mutant copy's bin run was started from all ones, as the mutant runs
+are, and from random states (+verilator+rand+reset+2 with seeds 2 to 30).
+Only seed 11 kept a leftover through the reset. Pair 0's return_data was
+then nonzero without return_valid[0] in 12,815 cycles, from the reset to the
+first store, and never while return_valid[1] was 1. All twelve runs passed
+from that start. No run within the interface can show the mutant, so it stays.
+
+8.3 Quiet count end test (91)
+-----------------------------
+
+With the end test stuck at 1, settled equals quiet. A pending command starts,
+and a load ends, in the first quiet cycle instead of the fifth in a row. At
+the ports this moves only the edge at which bin_load_ready or
+bin_store_valid first rises, and the edge at which STATUS.busy falls,
+COMMAND reads 0 and rast_ready rises. Each comes up to four edges sooner. Interface
+6 fixes the order of a command against the blocks around it but gives no
+edge or bound for either end.
+
+The order is kept at the start of a command. A quad is counted from its
+acceptance (accept term, then the slice's outstanding counter) until its
+mask has returned, and from there the slice's idle line covers its stages
+and write buffers. The idle line reaches the command controller two edges
+late (the slice's idle register and the status station), but no work can
+enter a slice in that time, because load beats exist only during a load.
+Over the twelve runs the mutant copy started 82 commands at least 3 edges
+after the last SRAM write, against 7 edges for 77 commands in the unchanged
+RTL. The random runs issue more commands in the mutant copy, because their
+loops end at a fixed cycle count.
+
+At the end of a load, a beat that has left the load router but is still in
+the load station or the slice's load register is not counted. The mutant can
+therefore end a load with the last beat written one edge after STATUS.busy
+falls, and it did so in the late-beat step of the bin run (4.2). A block
+accepted as acceptance reopens passes the input register, setup, the
+distributor, a quad station and the slice's FIFO before it reads a bank. In
+that step the block read 11 edges after the last beat was written (19 in
+the unchanged RTL). A store
+or clear first needs a COMMAND write over AHB-Lite, which takes several hclk
+cycles. Every later access thus sees every beat, so the mutant stays.
+
+8.4 Config station data enable (108)
+------------------------------------
+
+With valid_in inverted, g_pair[0].u_config_station loads clear_value at every
+edge except the one that takes clear_pulse. The unchanged station loads only
+at that edge, the edge after it and at reset. At cfg_clear, u_slice0 and
+u_slice1 therefore see the copy as it was one cycle earlier, and in other
+cycles their cfg_clear_value pins follow the copy (0x00FFFFFF after a reset
+instead of 0).
+
+A slice reads cfg_clear_value only in the cycle of cfg_clear, into
+bin_write_data (zrop_slice_bin.sv). The copy is loaded only at command_start,
+which zrop_top_registers.sv raises only while command_current is 0, and at
+reset. clear_pulse is set from run in the pending state, where
+command_current is 1, and a reset clears both the copy and the pulse. The
+copy thus cannot change at the edge that sets the pulse, and the value read
+is the same. The mutant copy's monitor compared the value at every cfg_clear
+of pair 0 with that of the unchanged station (42 clears in the twelve runs)
+and found no difference, while the pins differed in 533 to 24,207 other
+cycles of each run.
+
+Only scan_en could change the copy at that edge, because the copy's clock
+gate opens with it. Interface 3.6 holds scan_en at 0 in functional mode, so
+the mutant stays.
+
+9 Open
 ======
 
-* Top survivors 91 and 108 of the seed-1 draw stand as argued in sections
-  4 and 7.2, with no formal proof. Mutant 18 is proved only on an unloaded
-  machine.
+* Top survivors 18, 91 and 108 stand as argued in section 8. Mutants 91
+  and 108 have no formal proof, and the proof of mutant 18 finishes only on
+  an unloaded machine.
 * Interface 3.2 and the plan's verification section count the 20-cycle
   bound to edges one apart (6.4). The bench counts to the launch edge.
 * The ratio runs and the steps of sections 6.2 and 6.3 have run on RTL only.
