@@ -53,6 +53,57 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer
   report_summary "eco: hold repair stopped: $message"
 }
 
+# repair_timing can leave a few hold endpoints (RSZ-0064; three at FF on
+# the fourth build's global route, among them u_store_sequencer ready_port
+# from its port). Each gets a buffer ahead of its pin, up to six rounds,
+# where its setup slack covers three times the miss. A BUFx2 adds about
+# 12 ps at FF.
+proc mend_hold {round} {
+  set corner_name [lindex $::env(TIMING_CORNERS) end]
+  set mended 0
+  set skipped 0
+  # The paths go stale with any other timing query or edit, so the pins
+  # are listed first
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner $corner_name \
+                  -group_path_count 200 -endpoint_path_count 1 -slack_max 5] {
+    lappend endpoints [list [get_property $path endpoint] [expr {-[get_property $path slack]}]]
+  }
+  foreach endpoint $endpoints {
+    lassign $endpoint pin miss
+    set setup [get_property $pin slack_max]
+    if {$setup < 30 + 3 * ($miss + 5)} {
+      incr skipped
+      continue
+    }
+    # insert_buffer crashed here in the legaliser (SIGFPE in
+    # dpl::Opendp::pointOffMacro), so the buffer is drawn by odb and
+    # legalised with the other new cells below
+    set block [ord::get_db_block]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set delayed [odb::dbNet_create $block hold_mend_net_${round}_$mended]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)] \
+      hold_mend_${round}_$mended]
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $delayed
+    [$buffer findITerm Y] connect $delayed
+    incr mended
+  }
+  return [list $mended $skipped]
+}
+for {set round 0} {$round < 6} {incr round} {
+  lassign [mend_hold $round] mended skipped
+  report_summary "eco: hold mend round $round, $mended buffers, $skipped endpoints without setup slack"
+  if {$mended == 0} {
+    break
+  }
+}
+
 # New and resized cells, and the nets on their pins
 set touched_nets [dict create]
 set new_cells 0
