@@ -85,10 +85,11 @@ SLICE_ECO_HOLD_MARGIN  := 5
 SLICE_ECO_NEIGHBOUR_DISTANCE := 0.5
 
 # The ECO's detailed route stopped with DRT-1231 (pins of untouched flops
-# without access points) after 33 minutes in the third build
-# (runs/closure_build.rst); it now redraws the neighbours' nets and retries
-# once. SLICE_ECO=0 takes the ECO out of the chain.
-SLICE_ECO          ?= 1
+# without access points) in the third and fourth builds, the fourth after
+# 73 minutes with the neighbours' nets redrawn (runs/closure_build4.rst),
+# so the final stage takes the routed database. SLICE_ECO=1 puts the ECO
+# in the chain.
+SLICE_ECO          ?= 0
 SLICE_FINAL_SOURCE := $(if $(filter 1,$(SLICE_ECO)),7_eco,7_route)
 
 # Fill and final files
