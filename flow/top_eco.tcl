@@ -147,7 +147,8 @@ foreach inst $locked {
 # stopped the ECO's detailed route with DRT-1231 (pin without access point)
 # in the slice's third build, on flops that repair had not touched. Their nets are
 # therefore drawn again as well: every cell whose outline comes within
-# ECO_NEIGHBOUR_DISTANCE of a changed cell's outline in its row.
+# ECO_NEIGHBOUR_DISTANCE of a changed cell's outline in its row or the rows
+# above and below.
 set reach [expr {round($::env(ECO_NEIGHBOUR_DISTANCE) * [$block getDbUnitsPerMicron])}]
 set changed_boxes [dict create]
 foreach inst [$block getInsts] {
@@ -160,11 +161,13 @@ foreach inst [$block getInsts] {
 set neighbours 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  set row_y [$box yMin]
-  if {![dict exists $changed_boxes $row_y]} {
-    continue
+  set spans {}
+  foreach row_y [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [expr {[$box yMin] + [$box getDY]}]] {
+    if {[dict exists $changed_boxes $row_y]} {
+      lappend spans {*}[dict get $changed_boxes $row_y]
+    }
   }
-  foreach span [dict get $changed_boxes $row_y] {
+  foreach span $spans {
     lassign $span x_low x_high
     if {[$box xMax] >= $x_low - $reach && [$box xMin] <= $x_high + $reach} {
       foreach iterm [$inst getITerms] {
@@ -203,15 +206,31 @@ if {$new_cells + $resized_cells == 0} {
   report_summary "eco: nothing to repair, the routed database is kept"
 } else {
 # Should a pin still lack an access point (DRT-1231), the nets on that
-# cell lose their wires and the router runs once more.
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1} message]} {
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+# cell lose their wires and the router runs again, up to three times. The
+# error carries only its code, so the pin is read from the stage's log.
+set log_file [file join $build logs $::env(STAGE).log]
+set failed_pins {}
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1} message]} {
+    break
+  }
+  set pin_name ""
+  if {$attempt < 3 && [string match *DRT-1231* $message] && [file exists $log_file]} {
+    set handle [open $log_file]
+    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+      if {$name ni $failed_pins} {
+        set pin_name $name
+      }
+    }
+    close $handle
+  }
+  if {$pin_name eq ""} {
     error $message
   }
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
+  lappend failed_pins $pin_name
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
   if {$inst eq "NULL"} {
-    error "eco: DRT-1231 on $pin_name, whose cell is not in the block: $message"
+    error "eco: DRT-1231 on $pin_name, whose cell is not in the block"
   }
   set again 0
   foreach iterm [$inst getITerms] {
@@ -222,7 +241,6 @@ if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 
     }
   }
   report_summary "eco: DRT-1231 on $pin_name, $again wires of its cell removed, route again"
-  detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
 }
 
 set markers 0
