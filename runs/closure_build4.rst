@@ -1,0 +1,141 @@
+.. ===========================================================================
+.. closure_build4.rst : fourth build of both levels from an empty build
+.. ===========================================================================
+
+=================================================
+Run record: fourth build of both levels
+=================================================
+
+1 Changes against the third build
+=================================
+
+The third build (runs/closure_build.rst) left the slice with overloaded
+level-one clock nets, hold -64.0 ps at FF and port skew 94.7 ps, both ECO
+stages out of the chain, and the top with -460 ps on the func setup checks
+of scan chains 0 to 7 and 55 hold endpoints that repair could not legalise.
+The fourth build ran every stage of both levels from an empty build folder,
+at the flow commits named in sections 2 and 3, with these changes.
+
+- The global route stage's port register pass (flow/slice_global_route.tcl)
+  moves a late register up to its leaf buffer's input net only while that
+  net keeps fewer than SLICE_ROUTE_PORT_FANOUT (12) sinks and the leaf
+  buffer keeps more than two loads, so no leaf buffer is left empty.
+- The route stage (flow/route.tcl) routes globally again only where
+  unloaded buffers were removed.
+- Both ECO stages redraw the nets of every cell within 0.5 um of a new or
+  resized cell in its row, and on DRT-1231 remove the wires of the named
+  pin's cell and route once more. Both are back in the default chain.
+- The top's fences are released before the global route stage's repairs
+  (release_regions in flow/top_common.tcl), so that hold buffers find rows
+  in the spine between the slices.
+- The func setup checks of scan chains 0 to 7 are false, with the reason in
+  constraints/zrop_top_func.sdc. Their ground, that the ports reach and
+  leave scan pins only, is checked on the final databases by
+  ``make check-scan-func`` (scripts/check_scan_func.tcl). On a copy of the
+  slice's placed database with one NAND2 input tied to scan_in[0] it
+  failed as it should::
+
+     FAIL  scan_in[0]               2 sinks, not scan pins: _2282_/A/NAND2x2_ASAP7_75t_L
+     SCAN FUNC CHECK FAILED: 1 items
+
+- The slice's abstract LEF keeps routing and cut layers only
+  (flow/abstract.tcl), so the clock tree view and the routed view are one
+  LEF, and the top is placed against the clock tree views while the slice
+  routes. The top's tree stage stops if the two LEFs differ.
+- scripts/check_floorplan.tcl now runs at the top (make check-floorplan-top):
+  its block item stopped on a method of odb's box before.
+
+2 Slice figures
+===============
+
+The slice ran at the flow of commit 127927b from an empty build folder.
+Figures from build/zrop_slice/reports/\*.summary of this build. Times in ps,
+setup at SS and hold at FF; before detailed routing on estimated
+parasitics, after it on the stage's own extraction.
+
+===============================  ==========  =========  ==========  ===========
+Stage                            Setup WNS   Setup TNS  Hold (FF)   Hold TNS
+===============================  ==========  =========  ==========  ===========
+clock tree, repaired             0.0         0.0        11.9        0.0
+global route, repaired           0.0         0.0        -11.8       -11.8
+detailed route                   0.0         0.0        -46.8       -2,473.9
+===============================  ==========  =========  ==========  ===========
+
+The bounded port register pass gave::
+
+   global route: 3703 port registers at 428.2 to 513.4 ps, mean 457.8 ps, 254 buffers
+   added, 8 registers moved up, 192 moves refused by the fanout bounds
+
+against 140 registers moved up in the third build. Setup now holds at SS
+after detailed routing (-17.2 ps in the third build), and hold at FF misses
+by 46.8 ps on 118 endpoints (-64.0 ps on 338). The late port registers stay
+up to 55.6 ps after the mean, because the pass may no longer lift them.
+
+The route stage still found 51 buffers without loads and routed globally
+again. The detailed route then took 8,575 s (64 minutes in the third build)
+through 18,124, 2,330, 1,518, 57, 7, 7 and 0 violations; its cause was not
+found in this session.
+
+3 Slice ECO
+===========
+
+The ECO stage (flow/slice_eco.tcl, commit 127927b) repaired hold on the
+routed database and redrew the nets of the new cells and of their
+neighbours in the same row::
+
+   eco: 395 new cells, 0 resized, 775 nets touched
+   eco: 829 nets of neighbouring cells drawn again
+   eco: 827 wires removed
+
+Its detailed route went through 3,143 and 356 violations and then stopped
+in its third iteration, 4,395 s after the stage began::
+
+   [ERROR DRT-1231] Pin u_fifo/head_carry_bits\[52\]$_DFF_P_/SI does not have access point
+   Error: slice_eco.tcl, 178 DRT-1231
+
+The retry of commit 071db52 never ran, because the Tcl error carries only
+the code and the script looked for the pin's name in it. The ECO stages now
+read the pin from the stage's log, retry up to three times, and also redraw
+the nets of cells in the rows above and below a new cell (commit after
+this build; not yet run). The final stage of this build takes the routed
+database (SLICE_ECO=0), so the slice's hold misses of section 2 stand.
+
+4 Top on the clock tree views (trial)
+=====================================
+
+While the slice routed, a copy of the top's placed database went through
+the tree and global route stages against the slice's clock tree views
+(worktree build, flow of commit 18b3c5b). It is a trial: the build of
+record takes the routed slice's views from the tree stage on.
+
+===============================  ==========  =========  ==========  ===========
+Stage                            Setup WNS   Setup TNS  Hold (FF)   Hold TNS
+===============================  ==========  =========  ==========  ===========
+clock tree, repaired             0.0         0.0        -84.1       -879.9
+global route                     -111.1      -913.1     -82.2       -4,253.0
+global route, repaired           -5.0        -8.2       -55.4       -85.3
+===============================  ==========  =========  ==========  ===========
+
+With the func setup checks of scan chains 0 to 7 false, the worst setup
+path before repair read -111.1 ps (-460.4 ps in the third build), and repair
+left -5.0 ps. The fences were released before repair::
+
+   global route: 19 fences released (34249 cells)
+
+and hold repair ran to its end without DPL-0036, leaving three endpoints at
+FF: u_crossing cross_ack SI (-55.4 ps, capture clock 225 ps after launch),
+u_store_sequencer ready_port D from its port (-23.2 ps) and u_mask_return
+g_slice[3].pass[9] D (-6.7 ps, 25.2 ps of setup slack). repair_timing
+reported RSZ-0064 on them. The top ECO's new hold mend (BUFx2 buffers
+ahead of each such pin by odb, where setup slack allows) took them on the
+same database to one endpoint at -6.7 ps, the setup-limited one::
+
+   round 0 mended 2 skipped 2
+   ...
+   after                    FF hold violations: D 1 SI 0 SE 0 other 0
+
+OpenROAD's insert_buffer crashed in that session (SIGFPE in the
+legaliser's pointOffMacro, then SIGSEGV), so the mend draws the buffer by
+odb and leaves it to the ECO's legalisation. The slice clk pins came
+within 3.6 ps (480.8 to 484.4 ps) with 5 delay buffers ahead of the top's
+tree.

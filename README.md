@@ -10,50 +10,50 @@ stations. The slice, zrop_slice, is a hardened block placed four times around
 the central spine, with the right slice of each pair mirrored.
 
 <img src="runs/zrop_top_final.png" alt="routed zrop_top" height="400">
-<img src="runs/zrop_slice_final.png" alt="routed zrop_slice" height="400">
+<img src="runs/zrop_slice_gds.png" alt="routed zrop_slice, GDS" height="400">
 
 The left picture shows the routed top of the second build (235.008 x
 794.88 um): the four slices as black outlines around the spine, whose
 stations are the grey bands, and the south band with the block pipeline and
-the four plane buffer SRAMs (record runs/top_final.rst). The right picture
-shows the routed slice of that build (96.768 x 345.6 um) with its two
-columns of four SRAMs (record runs/slice_final.rst). Both are placement
-views drawn by scripts/layout_picture.tcl and shrunk by
-scripts/png_shrink.py; scripts/gds_picture.py draws a GDS with its metal.
+the four plane buffer SRAMs (record runs/top_final.rst), drawn by
+scripts/layout_picture.tcl. The right picture is the fourth build's slice
+GDS (96.768 x 345.6 um) with metals M1 to M7 in colour, drawn by
+scripts/gds_picture.py (record runs/closure_build4.rst).
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures. The third build is in progress: its slice is routed and signed off
-(flow of commit 3750a5d, RTL of commit 1ce9e61 with u_setup of 41ebcbe),
-and its top has passed global routing (flow of commit 890521f). Top
-figures from sign-off still come from the second build (flow a0968e5, RTL
-bec7867) and say so. "Sign-off" is `signoff run` with `--record`; its
-figures are in runs/signoff.csv. runs/closure_build.rst records the third
-build.
+figures. The fourth build ran from an empty build folder: its slice is
+routed and signed off with --record (stages to detailed route at flow
+commit 127927b, final stage and views at 62a4951, RTL of commit 1ce9e61
+with u_setup of 41ebcbe), and its top was in global routing when these
+figures were written (tree stage at 6f6f0ba). Top figures from sign-off
+still come from the second build (flow a0968e5, RTL bec7867) and say so.
+runs/closure_build4.rst records the fourth build, runs/closure_build.rst
+the third, and runs/signoff.csv holds sign-off's recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Block rate, alternating bank pairs | 1000 blocks per 1000 cycles | 1000 | bench +test=workload |
 | Block rate, colliding | half of the above | 500 | bench +test=workload |
-| Quad latency, uncontended | at most 20 cycles | 15 on the RTL with the top's port registers; the bench's tests pass on the routed slice netlist of the third build | bench; gatesim in the slice's sign-off |
-| Slice cells | about 26,000 | 34,353 logic cells, 61,997 placed cells with taps and hold buffers | slice sign-off, third build |
-| Top cells | about 14,000 | 16,134 logic cells at synthesis, 50,821 placed cells after global route repair | top synthesis and global route, third build |
-| Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 53.5% at the floorplan, 57.6% routed | check-slice, third build |
-| Slice setup at SS | 0 ps at sign-off | -17.2 ps, 5 of 17,232 endpoints | slice sign-off, third build |
-| Slice hold | 0 ps at sign-off | -64.0 ps at FF, 338 endpoints | slice sign-off, third build |
-| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | 94.7 ps at FF, 423.9 ps at TT on 126 pins | slice sign-off, third build |
-| Slice static IR drop | at most 1.0% | 0.42% VDD, 0.38% VSS | slice sign-off, third build |
-| Slice DRC and LVS | clean | LVS pass; deck 8 M4.S.2 markers inside the kit's SRAM abstract (134 on the SRAM alone) | slice sign-off, scripts/sram_drc_case.sh |
-| Slice clk pins, top | within 20 ps of each other | 480.0 to 483.7 ps at the tree stage, one delay buffer ahead of the top's tree | top clock tree, third build |
-| Top setup at SS | 0 ps at sign-off | -460.4 ps on the global route, the scan ports of chains 0 to 7 (functional paths to -60.6 ps) | top global route, third build |
-| Top hold | 0 ps at sign-off | -76.3 ps at FF on 55 endpoints after global route repair | top global route, third build |
-| Top static IR drop | at most 2.0% | 1.15% VDD and 1.25% VSS by analyze_power_grid on the second build's power, at the bumps now in signoff/zrop_top.toml; 3.54% VSS in the second build's sign-off | own analysis; top sign-off, second build |
+| Quad latency, uncontended | at most 20 cycles | 15 on the RTL with the top's port registers; the bench passes on the routed slice netlist of the fourth build | bench; gatesim in the slice's sign-off |
+| Slice cells | about 26,000 | 34,353 logic cells, 61,689 cells with taps and hold buffers | slice global route, fourth build |
+| Top cells | about 14,000 | 16,216 logic cells, 47,043 cells after the tree stage | top tree stage, fourth build |
+| Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.5% after the tree | slice tree stage, fourth build |
+| Slice setup at SS | 0 ps at sign-off | met | slice sign-off, fourth build |
+| Slice hold | 0 ps at sign-off | -47.0 ps at FF, 111 endpoints (slice ECO stopped on DRT-1231) | slice sign-off, fourth build |
+| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | 101.8 ps at SS, 297.0 ps at TT on 30 pins | slice sign-off, fourth build |
+| Slice static IR drop | at most 1.0% | passes (figures in runs/signoff.csv) | slice sign-off, fourth build |
+| Slice DRC and LVS | clean | LVS pass; M4.S.2 inside the kit's SRAM abstract (134 markers on the SRAM alone) | slice sign-off, scripts/sram_drc_case.sh |
+| Slice clk pins, top | within 20 ps of each other | 480.1 to 483.8 ps at the tree stage, 5 delay buffers ahead of the top's tree | top tree stage, fourth build |
+| Top setup at SS | 0 ps at sign-off | -5.0 ps after global route repair, with scan chains 0 to 7 false in func setup | top on the slice's tree views (trial), fourth build |
+| Top hold | 0 ps at sign-off | -55.4 ps at FF on 3 endpoints after global route repair; -6.7 ps on 1 after the ECO's hold mend on that database | same trial |
+| Top static IR drop | at most 2.0% | 1.15% VDD and 1.25% VSS by analyze_power_grid on the second build's power; 3.54% VSS in the second build's sign-off | own analysis; top sign-off, second build |
 | Flat timing, func | 0 ps | setup -173.7 ps at SS, hold -151.3 ps at FF | make flat-timing, second build |
 | Scan flush | every chain | slice 2 of 2; top 9 of 9 at SS with SDF delays, chains 4 to 7 one shift short at FF | scan-flush-slice, scan-flush-top-sdf, second build |
-| SLVT share | at most 35% per level | slice 0.8%, top 1.3% | check-slice, top global route |
+| SLVT share | at most 35% per level | slice 0.8%, top 1.0% | slice final, top tree stage, fourth build |
 | Channel between slices | at most 12 um | 8.64 um | check-channel-top, second build |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL (24 passed, failed electrical, open drc, slack, clocks), third build; top SIGNOFF FAIL, second build | slice and top sign-off |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN or FAIL, fourth build (runs/closure_build4.rst); top SIGNOFF FAIL, second build | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
 
@@ -61,31 +61,29 @@ runs/runs.rst tables every run of record.
 
 The design is not signed off. Closed: the specification, interface and
 review table, the Murphi models, the RTL of both levels with the batch of
-changes that the sign-off reports called for (port registers at the top,
-the fabric reset synchroniser, one reset station per pair, the crossing
-decided by handshake state, scan chains of the top's own), the bench with
-clock-ratio runs and tests for the top's mutants, the four-state reset
-check, the slice's clk pin at the middle of its edge, the top's clock trunk
-to a tap between the pairs, the top's power grid and bumps, the hand-off
-views and power targets, and at both levels the sign-off command's
-placement, grid, LVS, power, corners, parasitics, exceptions and constraint
-checks.
+changes that the sign-off reports called for, the bench with clock-ratio
+runs and tests for the top's mutants, the four-state reset check, the
+slice's clk pin at the middle of its edge, the top's clock trunk to a tap
+between the pairs, the top's power grid and bumps, the hand-off views and
+power targets, the scan ports' func setup checks (chains 0 to 7, with
+``make check-scan-func``), the top's hold repair in its fences, one abstract
+LEF for the slice's tree and routed views, and at both levels the sign-off
+command's placement, grid, LVS, power, corners, parasitics, exceptions and
+constraint checks. The slice's setup at SS now passes.
 
 Open, each with its figure in signoff/pending:
 
-- Slice clocks, slew and hold: the global route stage's port register pass
-  moved 140 registers up to level-one clock nets, so one net of u_bin drives
-  92 loads with 424 ps of slew, and hold misses by 64 ps at FF.
-- The ECO stages: the slice's detailed route stopped on DRT-1231, so both
-  final stages take the routed databases (SLICE_ECO and TOP_ECO).
-- Top scan ports: chains 0 to 7 run port to slice to port, and their func
-  budgets span 650 um of wire; they need constraints for shift only.
-- Top hold repair stops on DPL-0036, because the north strip's region
-  leaves no row outside it within the legaliser's reach.
+- Slice clocks and hold: the global route stage's port register pass still
+  lifts late port registers onto level-one clock nets (30 clock pins over
+  60 ps of slew, port skew 101.8 ps), and hold misses by 47.0 ps at FF.
+- The ECO stages: the slice's detailed route stopped on DRT-1231 in its
+  third iteration; the retry now reads the pin from the log but has not run.
+- The top's fourth build was not finished in its session; its sign-off
+  figures are still the second build's.
 - DRC: M4.S.2 inside the kit's SRAM abstract (a 'tool:' row).
 - Bus plan layers, the top's rtl check (12 undecided registers), the
-  slices' scan_in pins in equiv, mutant survivors 18, 91 and 108, and the
-  second build's top figures that the third build has not yet replaced.
+  slices' scan_in pins in equiv, and mutant survivors 18, 91 and 108
+  (argued in runs/verification.rst section 8, not proved).
 
 ## Documents
 
@@ -114,7 +112,7 @@ signoff/zrop_top.toml.
 | `make slice-place`      | slice from RTL to detailed placement (build/zrop_slice)      |
 | `make slice-abstract-placed` | LEF and Liberty of the placed slice, one corner a session (build/zrop_slice/abstract) |
 | `make slice-views`      | slice to GDS with its routed LEF and Liberty views, one corner a session (build/zrop_slice/views) |
-| `make top-place`        | top from RTL to placement against the routed slice's views (build/zrop_top); with TOP_PLACE_VIEWS=build/zrop_slice/views_cts it needs the slice only to its clock tree |
+| `make top-place`        | top from RTL to placement against the slice's clock tree views (build/zrop_top), so it needs the slice only to its clock tree |
 | `make top-final`        | top to GDS: clock tree, global and detailed route on the routed slice's views, fill, GDS with the slice GDS merged |
 | `make flat-timing`      | both final netlists with their SPEF in sta, func and shift at SS and FF (build/flat_timing) |
 | `make scan-flush-slice`, `make scan-flush-top`, `make scan-flush-top-sdf` | every scan chain of the final netlists flushed in simulation, without delays and with SDF at SS and FF |
@@ -126,8 +124,8 @@ Every stage writes a checkpoint in build/LEVEL/ and reruns only when the
 content of its inputs or settings changes. The slice runs to GDS and
 routed views with `make slice-views`. The top's stages read the routed
 slice's views (TOP_SLICE_VIEWS), and make builds the slice to them first.
-The timing ECO stages (`make slice-eco`, `make top-eco`) run in the chain
-only with SLICE_ECO=1 or TOP_ECO=1. `make handoff` collects the hand-off
+The top's timing ECO stage (`make top-eco`) runs in the chain unless
+TOP_ECO=0; the slice's (`make slice-eco`) only with SLICE_ECO=1. `make handoff` collects the hand-off
 views into build/handoff (doc/integration.rst), and `make power-activity`
 gives power with the workload's activity. `make signoff` rebuilds both
 levels and runs the sign-off command on each, the own checks (floorplan,
