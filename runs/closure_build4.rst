@@ -139,3 +139,38 @@ legaliser's pointOffMacro, then SIGSEGV), so the mend draws the buffer by
 odb and leaves it to the ECO's legalisation. The slice clk pins came
 within 3.6 ps (480.8 to 484.4 ps) with 5 delay buffers ahead of the top's
 tree.
+
+5 Slice sign-off
+================
+
+``signoff run signoff/zrop_slice.toml --record -j 4 --out
+build/signoff/zrop_slice`` on the fourth build's final database (2,855 s)
+ended::
+
+   SIGNOFF OPEN zrop_slice (not signed off): 24 passed; open: drc, slack, clocks, electrical
+
+Every failure is on the pending list, so the verdict moved from FAIL (third
+build, electrical not listed) to OPEN. The following table compares the
+figures with the third build's.
+
+=============================  ==========================  ==========================
+Figure                         Third build                 Fourth build
+=============================  ==========================  ==========================
+setup slack, SS                -17.2 ps                    +4.1 ps
+hold slack, FF                 -64.0 ps, 338 endpoints     -47.0 ps, 111 endpoints
+port skew, SS                  73.5 ps                     101.8 ps, 99 registers
+clock-pin slew, TT             423.9 ps, 126 pins          297.0 ps, 30 pins
+slew over 0.32 ns, SS          48 pins                     2 pins
+M4.S.2 markers                 8                           8
+static IR drop                 0.42%                       0.42%
+=============================  ==========================  ==========================
+
+The clock misses have the same cause as before in a smaller form. The
+register of the worst slew, u_bin bin_write_data[227], sits on
+clknet_1_1_0 of u_bin/load_clk, a level-one net driven by a BUFx12 whose 12
+sinks (within the new bound) are spread over the unit, so its wire sets the
+slew. Lifting a register to its leaf buffer's input net puts it on a trunk,
+whatever the sink count. The next build should leave late port registers
+on their leaves and hold them in the tree stage instead. The worst hold
+path (load_data[80] to u_bin bin_write_data[80]) is a port path into the
+same late registers.

@@ -40,10 +40,10 @@ the third, and runs/signoff.csv holds sign-off's recorded figures.
 | Slice cells | about 26,000 | 34,353 logic cells, 61,689 cells with taps and hold buffers | slice global route, fourth build |
 | Top cells | about 14,000 | 16,216 logic cells, 47,043 cells after the tree stage | top tree stage, fourth build |
 | Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.5% after the tree | slice tree stage, fourth build |
-| Slice setup at SS | 0 ps at sign-off | met | slice sign-off, fourth build |
+| Slice setup at SS | 0 ps at sign-off | +4.1 ps | slice sign-off, fourth build |
 | Slice hold | 0 ps at sign-off | -47.0 ps at FF, 111 endpoints (slice ECO stopped on DRT-1231) | slice sign-off, fourth build |
 | Slice clocks | port skew 50 ps, clock-pin slew 60 ps | 101.8 ps at SS, 297.0 ps at TT on 30 pins | slice sign-off, fourth build |
-| Slice static IR drop | at most 1.0% | passes (figures in runs/signoff.csv) | slice sign-off, fourth build |
+| Slice static IR drop | at most 1.0% | 0.42% (2.94 mV) | slice sign-off, fourth build |
 | Slice DRC and LVS | clean | LVS pass; M4.S.2 inside the kit's SRAM abstract (134 markers on the SRAM alone) | slice sign-off, scripts/sram_drc_case.sh |
 | Slice clk pins, top | within 20 ps of each other | 480.1 to 483.8 ps at the tree stage, 5 delay buffers ahead of the top's tree | top tree stage, fourth build |
 | Top setup at SS | 0 ps at sign-off | -5.0 ps after global route repair, with scan chains 0 to 7 false in func setup | top on the slice's tree views (trial), fourth build |
@@ -53,7 +53,7 @@ the third, and runs/signoff.csv holds sign-off's recorded figures.
 | Scan flush | every chain | slice 2 of 2; top 9 of 9 at SS with SDF delays, chains 4 to 7 one shift short at FF | scan-flush-slice, scan-flush-top-sdf, second build |
 | SLVT share | at most 35% per level | slice 0.8%, top 1.0% | slice final, top tree stage, fourth build |
 | Channel between slices | at most 12 um | 8.64 um | check-channel-top, second build |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN or FAIL, fourth build (runs/closure_build4.rst); top SIGNOFF FAIL, second build | slice and top sign-off |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN (24 passed; open drc, slack, clocks, electrical, all on the pending list), fourth build; top SIGNOFF FAIL, second build | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
 
