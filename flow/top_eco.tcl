@@ -56,8 +56,9 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer
 # repair_timing can leave a few hold endpoints (RSZ-0064; three at FF on
 # the fourth build's global route, among them u_store_sequencer ready_port
 # from its port). Each gets a buffer ahead of its pin, up to six rounds,
-# where its setup slack covers three times the miss. A BUFx2 adds about
-# 12 ps at FF.
+# while its setup slack exceeds 20 ps and one and a half times the miss. A
+# BUFx2 adds about 12 ps at FF and 30 ps at SS, so a large miss is mended
+# only in part.
 proc mend_hold {round} {
   set corner_name [lindex $::env(TIMING_CORNERS) end]
   set mended 0
@@ -72,7 +73,7 @@ proc mend_hold {round} {
   foreach endpoint $endpoints {
     lassign $endpoint pin miss
     set setup [get_property $pin slack_max]
-    if {$setup < 30 + 3 * ($miss + 5)} {
+    if {$setup < 20 + 1.5 * ($miss + 5)} {
       incr skipped
       continue
     }
