@@ -60,13 +60,12 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer
 # BUFx2 adds about 12 ps at FF and 30 ps at SS, so a large miss is mended
 # only in part.
 proc mend_hold {round} {
-  set corner_name [lindex $::env(TIMING_CORNERS) end]
   set mended 0
   set skipped 0
   # The paths go stale with any other timing query or edit, so the pins
   # are listed first
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -corner $corner_name \
+  foreach path [find_timing_paths -path_delay min \
                   -group_path_count 200 -endpoint_path_count 1 -slack_max 5] {
     lappend endpoints [list [get_property $path endpoint] [expr {-[get_property $path slack]}]]
   }
