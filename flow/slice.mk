@@ -62,7 +62,14 @@ SLICE_REPAIR_CORNERS       := SS FF
 SLICE_SETUP_MARGIN         := 20
 SLICE_ROUTE_SETUP_MARGIN   := 40
 SLICE_ROUTE_PORT_WINDOW    := 20
-SLICE_ROUTE_PORT_FANOUT    := 12
+# Port registers are no longer lifted onto their leaf buffer's input net
+# (a bound of 0 sinks): lifted onto a level-one net, 12 registers of u_bin
+# got 297 ps of clock slew in the fourth build (runs/closure_build4.rst).
+# Late registers then stay up to 70 ps after the mean in a trial on this
+# build's tree. Their clock gates also feed early port registers, so lifting
+# a gate instead left registers 97.8 ps early in another trial
+# (runs/closure_build4.rst). The tree stage must balance the gated subtrees.
+SLICE_ROUTE_PORT_FANOUT    := 0
 SLICE_HOLD_MARGIN          := 15
 
 # Routing: M2 to M6 for wires, M1 for pin access only. The clock tree keeps

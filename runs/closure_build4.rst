@@ -174,3 +174,29 @@ whatever the sink count. The next build should leave late port registers
 on their leaves and hold them in the tree stage instead. The worst hold
 path (load_data[80] to u_bin bin_write_data[80]) is a port path into the
 same late registers.
+
+6 Port register trials on the global route
+==========================================
+
+Two trials reran the first session of the global route stage on a copy of
+this build's tree database (build/zrop_slice/6_cts.odb) with a changed port
+register pass, to judge the clock misses of section 5 at global route.
+
+================================  ======================  ========  =========
+Pass                              Port registers (ps)     Late      Early
+================================  ======================  ========  =========
+fourth build (12-sink bound)      428.2 to 513.4, mean    +55.6     -29.6
+                                  457.8
+no lifts, gates lifted one level  348.3 to 474.8, mean    +28.7     -97.8
+                                  446.1 (8 gates)
+no lifts, gates lifted only       423.0 to 533.6, mean    +69.8     -40.8
+where none falls early            463.8 (no gate)
+================================  ======================  ========  =========
+
+A gate lifted one level brought its late registers within the window but
+made others behind the same gate early, and with that bound no gate
+qualified. The spread lies inside the gated subtrees, which the tree
+builder balances only coarsely, so the fix belongs in the tree stage. The
+flow now lifts no register (SLICE_ROUTE_PORT_FANOUT 0), which avoids the
+clock-pin slew of section 5 at the cost of the late registers; the gate
+lift was not kept. Neither change has run through a whole build.
