@@ -200,3 +200,47 @@ builder balances only coarsely, so the fix belongs in the tree stage. The
 flow now lifts no register (SLICE_ROUTE_PORT_FANOUT 0), which avoids the
 clock-pin slew of section 5 at the cost of the late registers; the gate
 lift was not kept. Neither change has run through a whole build.
+
+7 Top build of record
+=====================
+
+The top was placed against the slice's clock tree views at the flow of
+commit 127927b, and its tree stage (commit 6f6f0ba) found the tree view's
+and the routed view's LEF equal and read the routed slice's timing views.
+Figures from build/zrop_top/reports/\*.summary.
+
+===============================  ==========  =========  ==========  ===========
+Stage                            Setup WNS   Setup TNS  Hold (FF)   Hold TNS
+===============================  ==========  =========  ==========  ===========
+clock tree, repaired             0.0         0.0        -84.1       -881.3
+global route                     -117.8      -1,235.7   -83.9       -7,047.9
+global route, repaired           -11.8       -16.9      -70.2       -229.1
+===============================  ==========  =========  ==========  ===========
+
+The four slice clk pins came at 480.1 to 483.8 ps against a target of
+489.0 ps, with 5 delay buffers ahead of the top's own tree (median register
+latency 877.0 ps). Global routing found no congested place, and hold repair
+ran to its end in the released fences. The worst setup paths after repair
+end at the slices' cfg_clear pins (u_slice3 -11.75 ps, u_slice2 -5.15 ps),
+and 20 hold endpoints remain at FF, the worst u_store_sequencer ready_port
+from its port (-89.6 ps at SS, whose capture clock is 48 ps after the
+mean). The ECO stage's hold mend now works over every loaded corner and
+buffers while setup slack exceeds 20 ps and 1.5 times the miss.
+
+The detailed route began at 03:50 UTC and was in its second iteration
+(10,979 violations after the first, about 40 minutes) when this record was
+written; the session ended before it, the ECO, the final stage and the
+top's sign-off, flat timing and scan flush could run. The stages before it
+are checkpointed in build/zrop_top.
+
+8 Not run or not done
+=====================
+
+- The top's detailed route, ECO, final stage, sign-off, flat timing, scan
+  flush with SDF and bus plan check on the fourth build.
+- The ECO stages' DRT-1231 retry from the log, and the neighbours in the
+  rows above and below: written after the slice ECO stopped, not yet run.
+- The port register pass without lifts (SLICE_ROUTE_PORT_FANOUT 0) through
+  a whole slice build.
+- The cause of the slice's 143-minute detailed route (64 minutes in the
+  third build) was not found.

@@ -34,8 +34,10 @@ top trunk trials, tree stage    top    clock tree        --        --         --
 spine M7 adjustment (trial)     top    global route      --        --         --                left        --       --      closure_build.rst
 third top build                 top    global route      -460.4    -7,231.3   -49.1, -76.3      0           --       75.5%   closure_build.rst
 fourth slice build, route       slice  detailed route    0.0       0.0        -41.6, -46.8      0           0        57.5%   closure_build4.rst
+fourth slice build, sign-off    slice  final, sign-off   4.1       0.0        -41.6, -47.0      0           0        57.5%   closure_build4.rst
 fourth slice ECO                slice  stopped in DR     --        --         --                --          --       --      closure_build4.rst
 top on tree views (trial)       top    global route      -5.0      -8.2       9.1, -55.4        0           --       75.3%   closure_build4.rst
+fourth top build                top    global route      -11.8     -16.9      -89.6, -70.2      0           --       75.4%   closure_build4.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

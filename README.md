@@ -26,8 +26,8 @@ The following table gives the specification's targets against the measured
 figures. The fourth build ran from an empty build folder: its slice is
 routed and signed off with --record (stages to detailed route at flow
 commit 127927b, final stage and views at 62a4951, RTL of commit 1ce9e61
-with u_setup of 41ebcbe), and its top was in global routing when these
-figures were written (tree stage at 6f6f0ba). Top figures from sign-off
+with u_setup of 41ebcbe), and its top was in detailed routing when the session ended (placement at
+127927b, tree stage and global route at 6f6f0ba). Top figures from sign-off
 still come from the second build (flow a0968e5, RTL bec7867) and say so.
 runs/closure_build4.rst records the fourth build, runs/closure_build.rst
 the third, and runs/signoff.csv holds sign-off's recorded figures.
@@ -38,7 +38,7 @@ the third, and runs/signoff.csv holds sign-off's recorded figures.
 | Block rate, colliding | half of the above | 500 | bench +test=workload |
 | Quad latency, uncontended | at most 20 cycles | 15 on the RTL with the top's port registers; the bench passes on the routed slice netlist of the fourth build | bench; gatesim in the slice's sign-off |
 | Slice cells | about 26,000 | 34,353 logic cells, 61,689 cells with taps and hold buffers | slice global route, fourth build |
-| Top cells | about 14,000 | 16,216 logic cells, 47,043 cells after the tree stage | top tree stage, fourth build |
+| Top cells | about 14,000 | 16,216 logic cells, 49,368 cells after global route repair | top global route, fourth build |
 | Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.5% after the tree | slice tree stage, fourth build |
 | Slice setup at SS | 0 ps at sign-off | +4.1 ps | slice sign-off, fourth build |
 | Slice hold | 0 ps at sign-off | -47.0 ps at FF, 111 endpoints (slice ECO stopped on DRT-1231) | slice sign-off, fourth build |
@@ -46,8 +46,8 @@ the third, and runs/signoff.csv holds sign-off's recorded figures.
 | Slice static IR drop | at most 1.0% | 0.42% (2.94 mV) | slice sign-off, fourth build |
 | Slice DRC and LVS | clean | LVS pass; M4.S.2 inside the kit's SRAM abstract (134 markers on the SRAM alone) | slice sign-off, scripts/sram_drc_case.sh |
 | Slice clk pins, top | within 20 ps of each other | 480.1 to 483.8 ps at the tree stage, 5 delay buffers ahead of the top's tree | top tree stage, fourth build |
-| Top setup at SS | 0 ps at sign-off | -5.0 ps after global route repair, with scan chains 0 to 7 false in func setup | top on the slice's tree views (trial), fourth build |
-| Top hold | 0 ps at sign-off | -55.4 ps at FF on 3 endpoints after global route repair; -6.7 ps on 1 after the ECO's hold mend on that database | same trial |
+| Top setup at SS | 0 ps at sign-off | -11.8 ps after global route repair (u_slice3 cfg_clear), with the func setup checks of scan chains 0 to 7 false | top global route, fourth build |
+| Top hold | 0 ps at sign-off | -70.2 ps at FF on 20 endpoints (-89.6 ps at SS, ready_port from its port) after global route repair | top global route, fourth build |
 | Top static IR drop | at most 2.0% | 1.15% VDD and 1.25% VSS by analyze_power_grid on the second build's power; 3.54% VSS in the second build's sign-off | own analysis; top sign-off, second build |
 | Flat timing, func | 0 ps | setup -173.7 ps at SS, hold -151.3 ps at FF | make flat-timing, second build |
 | Scan flush | every chain | slice 2 of 2; top 9 of 9 at SS with SDF delays, chains 4 to 7 one shift short at FF | scan-flush-slice, scan-flush-top-sdf, second build |
@@ -78,8 +78,9 @@ Open, each with its figure in signoff/pending:
   60 ps of slew, port skew 101.8 ps), and hold misses by 47.0 ps at FF.
 - The ECO stages: the slice's detailed route stopped on DRT-1231 in its
   third iteration; the retry now reads the pin from the log but has not run.
-- The top's fourth build was not finished in its session; its sign-off
-  figures are still the second build's.
+- The top's fourth build stopped in detailed routing at the end of its
+  session; its sign-off, flat timing and scan flush figures are still the
+  second build's.
 - DRC: M4.S.2 inside the kit's SRAM abstract (a 'tool:' row).
 - Bus plan layers, the top's rtl check (12 undecided registers), the
   slices' scan_in pins in equiv, and mutant survivors 18, 91 and 108
