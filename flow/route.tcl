@@ -44,6 +44,11 @@ while {$found} {
 report_summary "route guides: $unloaded buffers without loads removed"
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_ROUTE_LAYERS)
 if {$unloaded > 0} {
+  # The router finds the clock nets through the constraints, as in the
+  # global route stage, so that they keep to CLOCK_ROUTE_LAYERS
+  set_kit_rc
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
   foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }

@@ -61,15 +61,15 @@ SLICE_MACRO_LEAD      := 45
 SLICE_REPAIR_CORNERS       := SS FF
 SLICE_SETUP_MARGIN         := 20
 SLICE_ROUTE_SETUP_MARGIN   := 40
+# Port registers on the global route (flow/port_clock.tcl): early gated
+# subtrees and early leaves get delay buffers until the port registers lie
+# within the window of the mean. Moving late leaves up through chains of
+# new buffers missed their estimates by up to 50 ps in trials
+# (runs/closure_build5.rst), so it stays off. Registers moved onto
+# level-one nets in the fourth build had 297 ps of clock-pin slew
+# (runs/closure_build4.rst), so no register is moved onto a trunk net.
 SLICE_ROUTE_PORT_WINDOW    := 20
-# Port registers are no longer lifted onto their leaf buffer's input net
-# (a bound of 0 sinks): lifted onto a level-one net, 12 registers of u_bin
-# got 297 ps of clock slew in the fourth build (runs/closure_build4.rst).
-# Late registers then stay up to 70 ps after the mean in a trial on this
-# build's tree. Their clock gates also feed early port registers, so lifting
-# a gate instead left registers 97.8 ps early in another trial
-# (runs/closure_build4.rst). The tree stage must balance the gated subtrees.
-SLICE_ROUTE_PORT_FANOUT    := 0
+SLICE_ROUTE_PORT_LATE      := 0
 SLICE_HOLD_MARGIN          := 15
 
 # Routing: M2 to M6 for wires, M1 for pin access only. The clock tree keeps
@@ -111,8 +111,11 @@ SLICE_PLACED_VIEWS := $(SLICE_BUILD)/abstract
 SLICE_CTS_VIEWS    := $(SLICE_BUILD)/views_cts
 SLICE_VIEW_ROLES   := slow:SS fast:FF typical:TT
 
-# Every slice run takes six threads, so that runs repeat
-SLICE_THREADS := 6
+# Every slice run takes six threads, so that runs repeat. The detailed
+# route runs alone (the top's placement is done by then) and took 143
+# minutes at six threads in the fourth build, so it takes twelve.
+SLICE_THREADS       := 6
+SLICE_ROUTE_THREADS := 12
 
 SLICE_ENV := DESIGN=$(SLICE) BUILD_DIR=$(SLICE_BUILD) FLOW_DIR=flow \
   SDC_FUNC=$(SLICE_SDC_FUNC) SDC_SHIFT=$(SLICE_SDC_SHIFT) THREADS=$(SLICE_THREADS)
@@ -179,7 +182,7 @@ slice-cts: slice-place
 
 slice-global-route: slice-cts
 	@$(STAGE) 7_global_route $(SLICE_BUILD) $(SLICE_BUILD)/7_global_route.odb \
-	  flow/slice_global_route.tcl flow/slice_global_repair.tcl $(COMMON_TCL) $(SLICE_SDC_FUNC) \
+	  flow/slice_global_route.tcl flow/slice_global_repair.tcl flow/port_clock.tcl $(COMMON_TCL) $(SLICE_SDC_FUNC) \
 	  $(SLICE_BUILD)/6_cts.odb -- \
 	  bash -c 'env $(SLICE_ENV) STAGE=7_global_route INPUT_DB=$(SLICE_BUILD)/6_cts.odb \
 	    OUTPUT_DB=$(SLICE_BUILD)/7_global_route.odb TIMING_CORNERS="$(SLICE_REPAIR_CORNERS)" \
@@ -188,7 +191,7 @@ slice-global-route: slice-cts
 	    ROUTE_ADJUSTMENTS="$(SLICE_ROUTE_ADJUSTMENTS)" \
 	    SETUP_MARGIN=$(SLICE_ROUTE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
 	    PORT_CLOCK_BUFFER=$(SLICE_MACRO_BUFFER) PORT_CLOCK_WINDOW=$(SLICE_ROUTE_PORT_WINDOW) \
-	    PORT_CLOCK_PARENT_FANOUT=$(SLICE_ROUTE_PORT_FANOUT) \
+	    PORT_CLOCK_LATE=$(SLICE_ROUTE_PORT_LATE) \
 	    $(OPENROAD_RUN) flow/slice_global_route.tcl && \
 	  env $(SLICE_ENV) STAGE=7_global_route OUTPUT_DB=$(SLICE_BUILD)/7_global_route.odb \
 	    TIMING_CORNERS="$(SLICE_REPAIR_CORNERS)" PORT_CLOCK_DB=$(SLICE_BUILD)/7_0_port_clock.odb \
@@ -203,7 +206,8 @@ slice-route: slice-global-route
 	  env $(SLICE_ENV) STAGE=7_route INPUT_DB=$(SLICE_BUILD)/7_global_route.odb \
 	    OUTPUT_DB=$(SLICE_BUILD)/7_route.odb TIMING_CORNERS="$(SLICE_REPAIR_CORNERS)" \
 	    ROUTE_LAYERS=$(SLICE_ROUTE_LAYERS) CLOCK_ROUTE_LAYERS=$(SLICE_CLOCK_LAYERS) \
-	    ROUTE_ADJUSTMENTS="$(SLICE_ROUTE_ADJUSTMENTS)" $(OPENROAD_RUN) flow/route.tcl
+	    ROUTE_ADJUSTMENTS="$(SLICE_ROUTE_ADJUSTMENTS)" THREADS=$(SLICE_ROUTE_THREADS) \
+	    $(OPENROAD) -exit -no_init -threads $(SLICE_ROUTE_THREADS) flow/route.tcl
 
 slice-eco: slice-route
 	@$(STAGE) 7_eco $(SLICE_BUILD) $(SLICE_BUILD)/7_eco.odb \

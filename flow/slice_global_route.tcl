@@ -39,126 +39,61 @@ report_clock_skew -hold >> $reports/$::env(STAGE)_clock.rpt
 # ----------------------------------------------------------------------------
 # Port registers on routed clock wires
 # ----------------------------------------------------------------------------
-# The tree's estimate placed port registers up to 48 ps away from the mean
-# register latency once its wires were routed. With the routed estimate, an
-# early port register's clock pin gets a buffer of its own ahead of it, and
-# a late one moves up to its leaf buffer's input net, where that net is not
-# early itself. Both are repeated until the registers lie within
-# PORT_CLOCK_WINDOW ps of the mean or nothing is left to change.
-# A move may neither empty a leaf buffer nor load its input net beyond
-# PORT_CLOCK_PARENT_FANOUT sinks: without those bounds the third build
-# moved 140 registers onto level-one nets (one of them 92 loads, 112 fF,
-# 424 ps of slew at TT) and left leaf buffers without loads, whose nets
-# then stopped the detailed router (DRT-0222; runs/closure_build.rst).
-proc register_mean {} {
-  set latencies {}
-  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
-    lappend latencies [get_property $pin arrival_max_rise]
-  }
-  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-}
-
-proc centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
+# Once routed, the gated subtrees lie up to 80 ps apart while each is tight
+# inside, so port registers fell 51 ps early and 53 ps late against the mean
+# register latency on this tree (runs/closure_build5.rst). With the routed
+# estimate, flow/port_clock.tcl first delays whole subtrees that lie early
+# (buffers ahead of their gate's clock pin), which also raises the mean
+# towards the late ones, and then delays single early leaves, in rounds,
+# until the port registers lie within PORT_CLOCK_WINDOW ps of the mean or
+# nothing is left to change. Late leaves are moved up only where
+# PORT_CLOCK_LATE is 1. No register is moved onto a trunk net: the fourth
+# build's moves onto level-one nets gave 297 ps of clock-pin slew
+# (runs/closure_build4.rst).
+source $::env(FLOW_DIR)/port_clock.tcl
 set block [ord::get_db_block]
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ne "scan_en"} {
-    lappend inputs $port
-  }
-}
-set port_pins {}
-foreach cell [concat \
-    [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
-    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
-  if {[string match SDF* [get_property $cell ref_name]]} {
-    set pin [get_pins -of_objects $cell -filter "name == CLK"]
-    lappend port_pins [list [sta::sta_to_db_pin $pin] $pin]
-  }
-}
-
-set window $::env(PORT_CLOCK_WINDOW)
+set port_pins [port_clock_pins]
+port_clock_table $port_pins $reports/$::env(STAGE)_port_registers_before.tsv
 set buffer_master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
-set parent_fanout $::env(PORT_CLOCK_PARENT_FANOUT)
-set added 0
-set moved 0
-set refused 0
-for {set round 0} {$round < 3} {incr round} {
-  set mean [register_mean]
-  set early [dict create]
-  set late {}
-  foreach entry $port_pins {
-    lassign $entry iterm pin
-    set latency [get_property $pin arrival_max_rise]
-    if {$latency < $mean - $window} {
-      dict lappend early [[$iterm getNet] getName] $iterm
-    } elseif {$latency > $mean + $window} {
-      lappend late $entry
-    }
-  }
-  set changes 0
-  dict for {net_name iterms} $early {
-    set net [$block findNet $net_name]
-    set delayed_net [odb::dbNet_create $block port_clk_route_$added]
-    $delayed_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $buffer_master port_clkbuf_route_$added]
-    $buffer setLocation {*}[centre $iterms]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed_net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $delayed_net
-    }
-    incr added
-    incr changes
-  }
-  foreach entry $late {
-    lassign $entry iterm pin
-    set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver_pin] != 1} continue
-    set driver [get_cells -of_objects $driver_pin]
-    if {![string match BUF* [get_property $driver ref_name]]} continue
-    set input_pin [get_pins -of_objects $driver -filter "name == A"]
-    if {[get_property $input_pin arrival_max_rise] < $mean - $window} continue
-    set parent [[sta::sta_to_db_pin $input_pin] getNet]
-    set leaf_net [$iterm getNet]
-    if {[llength [$parent getITerms]] - 1 >= $parent_fanout} {
-      incr refused
-      continue
-    }
-    if {[llength [$leaf_net getITerms]] - 1 <= 2} {
-      incr refused
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $parent
-    incr moved
-    incr changes
-  }
-  if {$changes == 0} break
 
-  # Repair after an incremental route stopped with EST-0104, so the whole
-  # design is routed again, as for the first estimate.
+# Repair after an incremental route stopped with EST-0104, so the whole
+# design is routed again after each round, as for the first estimate.
+proc route_again {} {
   detailed_placement
   global_route -congestion_iterations 50
   estimate_parasitics -global_routing
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
 }
 
-set mean [register_mean]
-set port_latencies [lmap entry $port_pins {get_property [lindex $entry 1] arrival_max_rise}]
-report_summary [format "global route: %d port registers at %.1f to %.1f ps, mean %.1f ps, %d buffers added, %d registers moved up, %d moves refused by the fanout bounds" \
-  [llength $port_pins] [tcl::mathfunc::min {*}$port_latencies] [tcl::mathfunc::max {*}$port_latencies] \
-  $mean $added $moved $refused]
+# Whole gated subtrees first, then single leaves
+set gate_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set added [port_clock_align_gates $port_pins $buffer_master port_clk_route]
+  incr gate_buffers $added
+  if {$added == 0} break
+  route_again
+}
+port_clock_table $port_pins $reports/$::env(STAGE)_port_registers_aligned.tsv
+
+set port_changes {0 0 0 0}
+for {set round 0} {$round < 3} {incr round} {
+  set changes [port_clock_round $port_pins $::env(PORT_CLOCK_WINDOW) $buffer_master port_clk_route $::env(PORT_CLOCK_LATE)]
+  set port_changes [lmap total $port_changes change $changes {expr {$total + $change}}]
+  if {[lindex $changes 0] + [lindex $changes 1] + [lindex $changes 2] == 0} break
+  route_again
+}
+
+set mean [port_clock_register_mean]
+port_clock_table $port_pins $reports/$::env(STAGE)_port_registers.tsv
+set port_latencies [lmap entry [dict values $port_pins] {get_property [lindex $entry 1] arrival_max_rise}]
+set outside 0
+foreach latency $port_latencies {
+  if {abs($latency - $mean) > $::env(PORT_CLOCK_WINDOW)} { incr outside }
+}
+report_summary [format "global route: %d port registers at %.1f to %.1f ps, mean %.1f ps, %d outside %d ps; %d gate buffers, %d early buffers, %d late buffers, %d leaf buffers moved up" \
+  [dict size $port_pins] [tcl::mathfunc::min {*}$port_latencies] [tcl::mathfunc::max {*}$port_latencies] \
+  $mean $outside $::env(PORT_CLOCK_WINDOW) $gate_buffers {*}[lrange $port_changes 0 2]]
 
 # ----------------------------------------------------------------------------
 # Checkpoint

@@ -127,8 +127,10 @@ TOP_CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 TOP_LYT        := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TOP_SLICE_GDS  := $(SLICE_BUILD)/6_final.gds
 
-# The top's OpenROAD runs take eight threads whatever THREADS says
-TOP_THREADS      := 8
+# The top's OpenROAD runs take eight threads whatever THREADS says. The
+# detailed route runs alone, after the slice's, and takes twelve.
+TOP_THREADS       := 8
+TOP_ROUTE_THREADS := 12
 TOP_OPENROAD_RUN := $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
 
 TOP_BASE_ENV := DESIGN=$(TOP) THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=flow SLICE=$(SLICE) \
@@ -238,7 +240,8 @@ top-route: top-global-route
 	  flow/top_route.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) \
 	  $(TOP_SDC_FUNC) $(TOP_BUILD)/6_1_global_route.odb -- \
 	  env $(TOP_ENV) $(TOP_CORNER_ENV) STAGE=6_route \
-	    TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(TOP_OPENROAD_RUN) flow/top_route.tcl
+	    TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) THREADS=$(TOP_ROUTE_THREADS) \
+	    $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/top_route.tcl
 
 # Timing ECO on the routed database (flow/top_eco.tcl); writes 6_eco.odb
 TOP_ECO_SETUP_MARGIN := 5
