@@ -93,10 +93,11 @@ SLICE_ECO_NEIGHBOUR_DISTANCE := 0.5
 
 # The ECO's detailed route stopped with DRT-1231 (pins of untouched flops
 # without access points) in the third and fourth builds, the fourth after
-# 73 minutes with the neighbours' nets redrawn (runs/closure_build4.rst),
-# so the final stage takes the routed database. SLICE_ECO=1 puts the ECO
-# in the chain.
-SLICE_ECO          ?= 0
+# 73 minutes and 395 new cells (runs/closure_build4.rst). With the port
+# registers aligned, the fifth build's detailed route left hold at -7.2 ps
+# on 16 endpoints (runs/closure_build5.rst), so the ECO is in the chain
+# again; SLICE_ECO=0 takes the routed database instead.
+SLICE_ECO          ?= 1
 SLICE_FINAL_SOURCE := $(if $(filter 1,$(SLICE_ECO)),7_eco,7_route)
 
 # Fill and final files
@@ -112,8 +113,9 @@ SLICE_CTS_VIEWS    := $(SLICE_BUILD)/views_cts
 SLICE_VIEW_ROLES   := slow:SS fast:FF typical:TT
 
 # Every slice run takes six threads, so that runs repeat. The detailed
-# route runs alone (the top's placement is done by then) and took 143
-# minutes at six threads in the fourth build, so it takes twelve.
+# route and the ECO run alone (the top's placement is done by then), and
+# the detailed route took 143 minutes at six threads in the fourth build,
+# so they take twelve.
 SLICE_THREADS       := 6
 SLICE_ROUTE_THREADS := 12
 
@@ -217,8 +219,8 @@ slice-eco: slice-route
 	    TIMING_CORNERS="$(SLICE_REPAIR_CORNERS)" \
 	    ROUTE_LAYERS=$(SLICE_ROUTE_LAYERS) CLOCK_ROUTE_LAYERS=$(SLICE_CLOCK_LAYERS) \
 	    SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-	    ECO_NEIGHBOUR_DISTANCE=$(SLICE_ECO_NEIGHBOUR_DISTANCE) \
-	    $(OPENROAD_RUN) flow/slice_eco.tcl
+	    ECO_NEIGHBOUR_DISTANCE=$(SLICE_ECO_NEIGHBOUR_DISTANCE) THREADS=$(SLICE_ROUTE_THREADS) \
+	    $(OPENROAD) -exit -no_init -threads $(SLICE_ROUTE_THREADS) flow/slice_eco.tcl
 
 # The SRAM layout is streamed from the kit's LEF at run time, into the build
 slice-final: $(if $(filter 1,$(SLICE_ECO)),slice-eco,slice-route)

@@ -1,0 +1,134 @@
+.. ===========================================================================
+.. closure_build5.rst : fifth build of both levels from an empty build
+.. ===========================================================================
+
+=================================================
+Run record: fifth build of both levels
+=================================================
+
+1 Starting point
+================
+
+The fourth build (runs/closure_build4.rst) left the slice with port skew
+101.8 ps at SS against 50 ps, hold -47.0 ps at FF on 111 endpoints (the
+worst of them port paths into the late registers of u_bin) and the top
+without a detailed route. The build folder was empty at the start of this
+run, so both levels were built again from synthesis.
+
+2 Port register trials on the slice's tree
+==========================================
+
+Every trial below started from this build's placed database
+(build/zrop_slice/5_place.odb, flow of commit f1d3c6a) in a scratch
+folder, built the tree with the tree stage's settings unless named, and
+wrote a table of every port register's latency, clock net, gate and buffer
+depth (port_clock_table in flow/port_clock.tcl). Latencies are at SS, in ps,
+against the mean latency of all registers; "global route" means after a
+full global route with the stage's layer adjustments and its estimate.
+
+2.1 Clock tree settings
+-----------------------
+
+``clock_tree_synthesis -balance_levels`` gave the same tree to the last
+digit; the tool answers ``[WARNING CTS-0132] -balance_levels is obsolete``.
+The builder's clustering was tried at global route:
+
+=====================================  ================  ============  ==============
+Tree (buffers, cluster size, diameter)  Port registers    Mean (ps)     Widest gate
+=====================================  ================  ============  ==============
+A: x4/x8/x12, 20, 30 um (the stage's)  -51.2 to +52.8    436.2         57.1 (u_bin load)
+C: x4/x8/x12, 10, 20 um                -48.4 to +42.5    415.7         63.6 (u_fifo entry 6)
+D: x8/x12, 20, 30 um                   -49.9 to +39.8    436.7         54.3 (u_bin load)
+E: x8/x12, 12, 20 um                   -83.1 to +31.9    437.1         65.1 (u_fifo entry 5)
+F: x8/x12, 10, 20 um                   (gate spreads)    417.8         60.6 (u_fifo entry 6)
+G: x4/x8/x12, 8, 15 um                 (gate spreads)    434.0         66.7 (u_fifo head)
+=====================================  ================  ============  ==============
+
+"Widest gate" is the largest spread of port register latencies behind one
+clock gate. In every tree each gated subtree is fairly tight (30 to 65 ps)
+while the middles of the subtrees lie up to 80 ps apart (A: -40.6 to
++41.0 ps about the mean). The spread between subtrees, not inside them,
+is the port skew's main cause, and no clustering setting removed it. The
+stage keeps tree A.
+
+2.2 Late leaves moved up
+------------------------
+
+A pass that hung each late leaf on a higher net of its own branch (behind
+its own gate) was tried on tree A at the tree stage's estimate:
+
+- hung on any higher net, u_bin's load gate ended up driving every late
+  branch itself, and its registers came 940 ps late;
+- limited to nets driven by tree buffers, two new loads each, most late
+  leaves found no net whose latency lay in the window (one level up gave
+  45 to 100 ps less);
+- with short chains of new buffers counted at 20 ps each, the chains came
+  out 50 to 70 ps later than their estimates (486.5 ps against 418 ps),
+  since the first buffer at the tree net drives the wire to the registers.
+
+Moving late leaves up therefore stays off (SLICE_ROUTE_PORT_LATE 0).
+
+2.3 Gated subtrees aligned
+--------------------------
+
+flow/port_clock.tcl now aligns whole subtrees: a gate whose port
+registers' middle (or, without port registers, its registers' mean) lies
+more than half a buffer below the mean of all registers gets a chain of
+buffers beside it, ahead of its clock pin, counted at 27 ps a buffer (gates
+moved by four buffers came 115 ps later in the first try). Delaying early
+subtrees raises the mean towards the late ones, which cannot be moved
+earlier. Single early leaves then get delay buffers as before. On tree A
+at global route (rerouted after each round):
+
+======================================  ================  =========  ============  ===========
+Step                                    Port registers    Mean       Outside 30    Outside 20
+======================================  ================  =========  ============  ===========
+tree A, global route                    -51.2 to +52.8    436.2      1,403         1,876
+three rounds of gate alignment          -29.4 to +46.3    460.9      82            502
+   (27 buffers)
+three rounds of early leaves            -27.2 to +31.3    460.9      4             134
+   (67 buffers)
+======================================  ================  =========  ============  ===========
+
+The slice's insertion delay grows by 25 ps. The global route stage
+(flow/slice_global_route.tcl) runs this pass at a window of 20 ps.
+
+3 Slice figures
+===============
+
+The slice ran from an empty build folder at the flow of commit a203337
+(the ECO stage at the commit after it, which puts it back in the chain).
+Figures from build/zrop_slice/reports/\*.summary of this build; times in ps,
+setup at SS and hold at FF, on estimated parasitics before detailed
+routing and on the stage's own extraction after it.
+
+===============================  ==========  =========  ==========  ===========
+Stage                            Setup WNS   Setup TNS  Hold (FF)   Hold TNS
+===============================  ==========  =========  ==========  ===========
+clock tree, repaired             0.0         0.0        11.9        0.0
+global route, port pass          -15.7       -82.6      -62.2       -2,961.3
+global route, repaired           0.0         0.0        -0.4        -0.4
+detailed route                   0.0         0.0        -7.2        -46.0
+===============================  ==========  =========  ==========  ===========
+
+The global route stage's port pass::
+
+   global route: 3702 port registers at 441.9 to 499.7 ps, mean 474.4 ps,
+   347 outside 20 ps; 33 gate buffers, 68 early buffers
+
+(-32.5 to +25.3 ps about the mean; the fourth build: -29.6 to +55.6 ps).
+After detailed routing, scripts/check_port_clock.tcl on the routed database
+and its SPEF at SS read::
+
+   FAIL  port skew SS    417.7 to 481.4 ps, worst +34.8 ps from the mean at
+                         u_fifo/read_select[10]$_SDFFE_PP0P_/CLK (limit 30)
+   PASS  insertion delay SS   mean 446.6 ps over all registers (limit 500)
+
+that is -28.9 to +34.8 ps, inside sign-off's 50 ps and outside the
+project's own 30 ps. Hold at FF after detailed routing is -7.2 ps on 16
+endpoints (-46.8 ps on 118 in the fourth build), setup holds at SS.
+
+The detailed route took 2,278 s at twelve threads (8,575 s at six in the
+fourth build), through 13,887, 2,014, 64, 9, 8, 8 and 0 violations. As in
+the fourth build, the route stage first removed 51 buffers without loads
+and routed globally again.
