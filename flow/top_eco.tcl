@@ -210,6 +210,7 @@ if {$new_cells + $resized_cells == 0} {
 # error carries only its code, so the pin is read from the stage's log.
 set log_file [file join $build logs $::env(STAGE).log]
 set failed_pins {}
+set whole_route 0
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1} message]} {
     break
@@ -223,6 +224,22 @@ for {set attempt 0} {1} {incr attempt} {
       }
     }
     close $handle
+  }
+  if {$pin_name eq "" && [string match *DRT-1231* $message] && !$whole_route} {
+    # The same pin again (the fifth build's slice ECO met DRT-1231 twice at
+    # u_fifo head_carry_bits[52] SI, a flop with no new cell near it): every
+    # signal wire goes and the router draws the design again from the
+    # global route's guides, once.
+    set whole_route 1
+    set again 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr again
+      }
+    }
+    report_summary "eco: DRT-1231 again, all $again signal wires removed, route the whole design again"
+    continue
   }
   if {$pin_name eq ""} {
     error $message
