@@ -98,6 +98,10 @@ SLICE_ECO_NEIGHBOUR_DISTANCE := 0.5
 # on 16 endpoints (runs/closure_build5.rst), so the ECO is in the chain
 # again; SLICE_ECO=0 takes the routed database instead.
 SLICE_ECO          ?= 1
+# The ECO's incremental route held 304 markers after a second DRT-1231 in
+# the fifth build, so the ECO routes the whole design again from the guides
+# (flow/slice_eco.tcl)
+SLICE_ECO_WHOLE_ROUTE := 1
 SLICE_FINAL_SOURCE := $(if $(filter 1,$(SLICE_ECO)),7_eco,7_route)
 
 # Fill and final files
@@ -219,7 +223,8 @@ slice-eco: slice-route
 	    TIMING_CORNERS="$(SLICE_REPAIR_CORNERS)" \
 	    ROUTE_LAYERS=$(SLICE_ROUTE_LAYERS) CLOCK_ROUTE_LAYERS=$(SLICE_CLOCK_LAYERS) \
 	    SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-	    ECO_NEIGHBOUR_DISTANCE=$(SLICE_ECO_NEIGHBOUR_DISTANCE) THREADS=$(SLICE_ROUTE_THREADS) \
+	    ECO_NEIGHBOUR_DISTANCE=$(SLICE_ECO_NEIGHBOUR_DISTANCE) ECO_WHOLE_ROUTE=$(SLICE_ECO_WHOLE_ROUTE) \
+	    THREADS=$(SLICE_ROUTE_THREADS) \
 	    $(OPENROAD) -exit -no_init -threads $(SLICE_ROUTE_THREADS) flow/slice_eco.tcl
 
 # The SRAM layout is streamed from the kit's LEF at run time, into the build

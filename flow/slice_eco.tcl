@@ -139,6 +139,25 @@ dict for {name net} $touched_nets {
 }
 global_route -end_incremental
 report_summary "eco: $removed wires removed"
+
+# ECO_WHOLE_ROUTE=1: every signal wire goes and the router draws the whole
+# design again from the guides. The incremental route stopped on DRT-1231
+# in the third, fourth and fifth builds (the fifth twice on u_fifo
+# head_carry_bits[52] SI, whose neighbours were all unchanged, and then
+# held 304 markers from its 5th to its 31st iteration), while the route
+# stage's whole route from the guides took 38 minutes without it.
+set whole_route 0
+if {[info exists ::env(ECO_WHOLE_ROUTE)] && $::env(ECO_WHOLE_ROUTE) && $new_cells + $resized_cells > 0} {
+  set whole_route 1
+  set all_wires 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all_wires
+    }
+  }
+  report_summary "eco: all $all_wires signal wires removed, the whole design is routed again"
+}
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -166,6 +185,22 @@ for {set attempt 0} {1} {incr attempt} {
       }
     }
     close $handle
+  }
+  if {$pin_name eq "" && [string match *DRT-1231* $message] && !$whole_route} {
+    # The same pin again (the fifth build's slice ECO met DRT-1231 twice at
+    # u_fifo head_carry_bits[52] SI, a flop with no new cell near it): every
+    # signal wire goes and the router draws the design again from the
+    # global route's guides, once.
+    set whole_route 1
+    set again 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr again
+      }
+    }
+    report_summary "eco: DRT-1231 again, all $again signal wires removed, route the whole design again"
+    continue
   }
   if {$pin_name eq ""} {
     error $message
