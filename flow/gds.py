@@ -24,20 +24,23 @@ options.lefdef_config.read_lef_with_def = False
 # SRAM layouts
 # ----------------------------------------------------------------------------
 # The kit ships no layout for its SRAMs. Each is streamed from its LEF: the
-# pins become drawn metal with their pin shapes and labels, and the outline
-# is kept. The obstructions stay out, as in the LEF the router saw.
+# pin shapes and labels and the outline are kept, and the obstructions stay
+# out, as in the LEF the router saw. With MACRO_PIN_METAL=1 (the default)
+# the pins also become drawn metal; with 0 they stay on the pin purpose
+# only, so that the macro is a black box to the deck as the kit's SRAM is.
 macro_options = tech.load_layout_options
 macro_options.lefdef_config.lef_files = [os.path.abspath(words("LEFS")[0])]
 macros = pya.Layout()
 for lef in words("MACRO_LEFS"):
     macros.read(lef, macro_options)
-for index in list(macros.layer_indexes()):
-    info = macros.get_info(index)
-    if info.datatype != 251:
-        continue
-    drawn = macros.layer(pya.LayerInfo(info.layer, 0))
-    for cell in macros.each_cell():
-        cell.shapes(drawn).insert(cell.shapes(index))
+if os.environ.get("MACRO_PIN_METAL", "1") == "1":
+    for index in list(macros.layer_indexes()):
+        info = macros.get_info(index)
+        if info.datatype != 251:
+            continue
+        drawn = macros.layer(pya.LayerInfo(info.layer, 0))
+        for cell in macros.each_cell():
+            cell.shapes(drawn).insert(cell.shapes(index))
 macros.write(os.environ["MACRO_GDS"])
 
 # ----------------------------------------------------------------------------
