@@ -132,3 +132,89 @@ The detailed route took 2,278 s at twelve threads (8,575 s at six in the
 fourth build), through 13,887, 2,014, 64, 9, 8, 8 and 0 violations. As in
 the fourth build, the route stage first removed 51 buffers without loads
 and routed globally again.
+
+4 Slice ECO and final stage
+===========================
+
+The ECO stage's incremental detailed route (flow/slice_eco.tcl at commit
+8591de2) repaired hold with 100 new cells and redrew 984 neighbouring
+nets, then stopped twice on the same pin::
+
+   [ERROR DRT-1231] Pin u_fifo/head_carry_bits\[52\]$_DFF_P_/SI does not have access point
+   eco: DRT-1231 on u_fifo/head_carry_bits\[52\]$_DFF_P_/SI, 5 wires of its cell removed, route again
+
+and after the retry held 304 markers (M1 and M2 spacing) from its 5th to
+its 31st iteration, when it was stopped. A probe of the same ECO up to its
+legalisation showed no new cell within 2 um of that flop in its row or the
+rows beside it, so the pin's loss is not the neighbours' doing. The ECO now
+removes every signal wire and routes the whole design again from the
+guides (SLICE_ECO_WHOLE_ROUTE 1, commit bf82e66), as the route stage does::
+
+   eco: 100 new cells, 0 resized, 200 nets touched
+   eco: all 55669 signal wires removed, the whole design is routed again
+   eco: 0 router markers, 0 antenna nets
+   eco   SS WNS 0.0 ps  hold 16.8 ps
+   eco   FF WNS 0.0 ps  hold  2.2 ps
+
+in 1,902 s at twelve threads.
+
+5 M4.S.2 tried again
+====================
+
+The deck's 8 M4.S.2 markers lie at x = 70.062 to 70.086 um beside the east
+SRAM column. The SRAM cell was streamed once more with its pins on the pin
+purpose only (flow/gds.py with MACRO_PIN_METAL=0, a trial option; the
+build keeps the default) and ``signoff run --only drc,lvs`` ran on that
+GDS in a scratch folder. The same 8 markers came back. The shapes at
+(70.07, 87.32) are::
+
+   40/251 fakeram_256x128 (70.038,87.312;70.062,87.336)   signal pin square
+   40/251 fakeram_256x128 (70.086,87.264;86.71,87.36)     VSS pin stripe
+   40/0   zrop_slice      (68.937,87.312;70.05,87.336)    the router's wire
+
+so the deck counts pin shapes as metal, and the 24 nm gap lies between two
+pins of the kit's own abstract. The 'tool:' row stays, with this case.
+
+6 Slice sign-off
+================
+
+``signoff run signoff/zrop_slice.toml --record -j 4 --out
+build/signoff/zrop_slice`` on the fifth build's final database (1,460 s)
+ended::
+
+   SIGNOFF FAIL zrop_slice (not signed off): 24 passed; failed: slack,
+   electrical; open: drc, clocks
+
+slack and electrical failed only because their pending rows had nothing
+left to cover ("nothing fails under the pending row ...: remove the row"):
+both checks pass, and the rows are gone from signoff/pending. With them
+removed, the verdict of the same figures is OPEN on drc and clocks. The
+figures below are the run's own (report.json, runs/signoff.csv).
+
+=============================  ==========================  ==========================
+Figure                         Fourth build                Fifth build
+=============================  ==========================  ==========================
+setup slack, SS                +4.1 ps                     +7.3 ps
+hold slack, FF                 -47.0 ps, 111 endpoints     +2.2 ps
+port skew                      101.8 ps                    36.2 ps (limit 50)
+clock-pin slew, TT             297.0 ps, 30 pins           77.2 ps, 15 pins (limit 60)
+slew over 0.32 ns, SS          2 pins                      none
+M4.S.2 markers                 8                           8 (section 5)
+static IR drop                 0.42%                       0.42% (2.95 mV)
+power                          53.8 mW                     53.9 mW
+=============================  ==========================  ==========================
+
+The clock-pin slew misses sit on level-one nets: the worst,
+u_compare/g_half[1].row[154], is the one register on
+clknet_1_0_0_u_compare/g_half[1].merged_clk, a net whose BUFx12 drives 14
+BUFx8 over 66 x 124 um. The tree stage's split of wide leaf nets
+(flow/cts.tcl) takes a net with one register near its driver as within
+reach, so it leaves such a register on the trunk's wire. The fix belongs
+in the tree stage (a register on a net that also drives tree buffers gets
+a leaf buffer of its own); it was not made in this build, since the top
+was already built against this slice.
+
+``make check-slice`` on the same database: floorplan and SLVT share (0.8%)
+pass; the project's own port clock check fails its 30 ps at +35.7 ps (SS),
++34.6 ps (TT) and +33.9 ps (FF), at u_fifo read_select[10] and
+write_select[7], registers of the ungated tree.
