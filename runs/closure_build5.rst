@@ -33,16 +33,16 @@ full global route with the stage's layer adjustments and its estimate.
 digit; the tool answers ``[WARNING CTS-0132] -balance_levels is obsolete``.
 The builder's clustering was tried at global route:
 
-=====================================  ================  ============  ==============
-Tree (buffers, cluster size, diameter)  Port registers    Mean (ps)     Widest gate
-=====================================  ================  ============  ==============
-A: x4/x8/x12, 20, 30 um (the stage's)  -51.2 to +52.8    436.2         57.1 (u_bin load)
-C: x4/x8/x12, 10, 20 um                -48.4 to +42.5    415.7         63.6 (u_fifo entry 6)
-D: x8/x12, 20, 30 um                   -49.9 to +39.8    436.7         54.3 (u_bin load)
-E: x8/x12, 12, 20 um                   -83.1 to +31.9    437.1         65.1 (u_fifo entry 5)
-F: x8/x12, 10, 20 um                   (gate spreads)    417.8         60.6 (u_fifo entry 6)
-G: x4/x8/x12, 8, 15 um                 (gate spreads)    434.0         66.7 (u_fifo head)
-=====================================  ================  ============  ==============
+======================================  ================  ============  =====================
+Tree (buffers, cluster, diameter)       Port registers    Mean (ps)     Widest gate
+======================================  ================  ============  =====================
+A: x4/x8/x12, 20, 30 um (the stage's)   -51.2 to +52.8    436.2         57.1 (u_bin load)
+C: x4/x8/x12, 10, 20 um                 -48.4 to +42.5    415.7         63.6 (u_fifo entry 6)
+D: x8/x12, 20, 30 um                    -49.9 to +39.8    436.7         54.3 (u_bin load)
+E: x8/x12, 12, 20 um                    -83.1 to +31.9    437.1         65.1 (u_fifo entry 5)
+F: x8/x12, 10, 20 um                    -45.6 to +43.5    417.8         60.6 (u_fifo entry 6)
+G: x4/x8/x12, 8, 15 um                  -67.2 to +52.6    434.0         66.7 (u_fifo head)
+======================================  ================  ============  =====================
 
 "Widest gate" is the largest spread of port register latencies behind one
 clock gate. In every tree each gated subtree is fairly tight (30 to 65 ps)

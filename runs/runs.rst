@@ -38,6 +38,10 @@ fourth slice build, sign-off    slice  final, sign-off   4.1       0.0        -4
 fourth slice ECO                slice  stopped in DR     --        --         --                --          --       --      closure_build4.rst
 top on tree views (trial)       top    global route      -5.0      -8.2       9.1, -55.4        0           --       75.3%   closure_build4.rst
 fourth top build                top    global route      -11.8     -16.9      -89.6, -70.2      0           --       75.4%   closure_build4.rst
+port register trials            slice  global route      --        --         --                --          --       --      closure_build5.rst
+fifth slice build, route        slice  detailed route    0.0       0.0        -8.8, -7.2        0           0        57.5%   closure_build5.rst
+fifth slice ECO, whole route    slice  ECO               0.0       0.0        16.8, 2.2         --          0        57.5%   closure_build5.rst
+fifth slice build, sign-off     slice  final, sign-off   7.3       0.0        16.6, 2.2         0           0        57.5%   closure_build5.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first
