@@ -16,35 +16,36 @@ The left picture shows the routed top of the second build (235.008 x
 794.88 um): the four slices as black outlines around the spine, whose
 stations are the grey bands, and the south band with the block pipeline and
 the four plane buffer SRAMs (record runs/top_final.rst), drawn by
-scripts/layout_picture.tcl. The right picture is the fourth build's slice
+scripts/layout_picture.tcl. The right picture is the fifth build's slice
 GDS (96.768 x 345.6 um) with metals M1 to M7 in colour, drawn by
-scripts/gds_picture.py (record runs/closure_build4.rst).
+scripts/gds_picture.py (record runs/closure_build5.rst).
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures. The fourth build ran from an empty build folder: its slice is
-routed and signed off with --record (stages to detailed route at flow
-commit 127927b, final stage and views at 62a4951, RTL of commit 1ce9e61
-with u_setup of 41ebcbe), and its top was in detailed routing when the session ended (placement at
-127927b, tree stage and global route at 6f6f0ba). Top figures from sign-off
-still come from the second build (flow a0968e5, RTL bec7867) and say so.
-runs/closure_build4.rst records the fourth build, runs/closure_build.rst
-the third, and runs/signoff.csv holds sign-off's recorded figures.
+figures. The fifth build ran both levels from an empty build folder. Its
+slice is routed and signed off with --record (stages to the tree at flow
+commit f1d3c6a, global and detailed route at a203337, ECO at bf82e66,
+final stage and views at 8514cb0), RTL of commit 1ce9e61 with u_setup of
+41ebcbe. Top figures name their build:
+where the fifth build's top had not reached a stage, the figure is the
+fourth or second build's and says so. runs/closure_build5.rst records the
+fifth build, runs/closure_build4.rst the fourth, and runs/signoff.csv holds
+sign-off's recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Block rate, alternating bank pairs | 1000 blocks per 1000 cycles | 1000 | bench +test=workload |
 | Block rate, colliding | half of the above | 500 | bench +test=workload |
 | Quad latency, uncontended | at most 20 cycles | 15 on the RTL with the top's port registers; the bench passes on the routed slice netlist of the fourth build | bench; gatesim in the slice's sign-off |
-| Slice cells | about 26,000 | 34,353 logic cells, 61,689 cells with taps and hold buffers | slice global route, fourth build |
+| Slice cells | about 26,000 | 34,353 logic cells, 61,808 cells with taps, tree and repair buffers | slice global route, fifth build |
 | Top cells | about 14,000 | 16,216 logic cells, 49,368 cells after global route repair | top global route, fourth build |
-| Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.5% after the tree | slice tree stage, fourth build |
-| Slice setup at SS | 0 ps at sign-off | +4.1 ps | slice sign-off, fourth build |
-| Slice hold | 0 ps at sign-off | -47.0 ps at FF, 111 endpoints (slice ECO stopped on DRT-1231) | slice sign-off, fourth build |
-| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | 101.8 ps at SS, 297.0 ps at TT on 30 pins | slice sign-off, fourth build |
-| Slice static IR drop | at most 1.0% | 0.42% (2.94 mV) | slice sign-off, fourth build |
-| Slice DRC and LVS | clean | LVS pass; M4.S.2 inside the kit's SRAM abstract (134 markers on the SRAM alone) | slice sign-off, scripts/sram_drc_case.sh |
+| Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.5% | slice sign-off, fifth build |
+| Slice setup at SS | 0 ps at sign-off | +7.3 ps | slice sign-off, fifth build |
+| Slice hold | 0 ps at sign-off | +2.2 ps at FF (slice ECO routed the whole design again) | slice sign-off, fifth build |
+| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 36.2 ps; clock-pin slew 77.2 ps at TT on 15 of 8,048 pins | slice sign-off, fifth build |
+| Slice static IR drop | at most 1.0% | 0.42% (2.95 mV) | slice sign-off, fifth build |
+| Slice DRC and LVS | clean | LVS pass; 8 M4.S.2 markers between two pins of the kit's SRAM abstract (134 on the SRAM alone) | slice sign-off, fifth build; scripts/sram_drc_case.sh |
 | Slice clk pins, top | within 20 ps of each other | 480.1 to 483.8 ps at the tree stage, 5 delay buffers ahead of the top's tree | top tree stage, fourth build |
 | Top setup at SS | 0 ps at sign-off | -11.8 ps after global route repair (u_slice3 cfg_clear), with the func setup checks of scan chains 0 to 7 false | top global route, fourth build |
 | Top hold | 0 ps at sign-off | -70.2 ps at FF on 20 endpoints (-89.6 ps at SS, ready_port from its port) after global route repair | top global route, fourth build |
@@ -69,19 +70,21 @@ power targets, the scan ports' func setup checks (chains 0 to 7, with
 ``make check-scan-func``), the top's hold repair in its fences, one abstract
 LEF for the slice's tree and routed views, and at both levels the sign-off
 command's placement, grid, LVS, power, corners, parasitics, exceptions and
-constraint checks. The slice's setup at SS now passes.
+constraint checks. At the slice (fifth build) setup, hold, port skew,
+slew and IR drop now pass: its sign-off is OPEN on drc (a 'tool:' row) and
+clock-pin slew only.
 
 Open, each with its figure in signoff/pending:
 
-- Slice clocks and hold: the global route stage's port register pass still
-  lifts late port registers onto level-one clock nets (30 clock pins over
-  60 ps of slew, port skew 101.8 ps), and hold misses by 47.0 ps at FF.
-- The ECO stages: the slice's detailed route stopped on DRT-1231 in its
-  third iteration; the retry now reads the pin from the log but has not run.
-- The top's fourth build stopped in detailed routing at the end of its
-  session; its sign-off, flat timing and scan flush figures are still the
-  second build's.
-- DRC: M4.S.2 inside the kit's SRAM abstract (a 'tool:' row).
+- Slice clock-pin slew: 77.2 ps at TT against 60 ps on 15 pins, registers
+  left on level-one clock nets by the tree builder; the fix belongs in the
+  tree stage and was not made in the fifth build (runs/closure_build5.rst
+  section 6). Port skew and hold now pass at the slice.
+- DRC: M4.S.2 between two pins of the kit's SRAM abstract (a 'tool:' row,
+  tried again on the fifth build).
+- The top's fifth build: see the top rows of the table and
+  runs/closure_build5.rst for the stage it reached; sign-off, flat timing
+  and scan flush figures not from the fifth build name their build.
 - Bus plan layers, the top's rtl check (12 undecided registers), the
   slices' scan_in pins in equiv, and mutant survivors 18, 91 and 108
   (argued in runs/verification.rst section 8, not proved).
@@ -126,7 +129,8 @@ content of its inputs or settings changes. The slice runs to GDS and
 routed views with `make slice-views`. The top's stages read the routed
 slice's views (TOP_SLICE_VIEWS), and make builds the slice to them first.
 The top's timing ECO stage (`make top-eco`) runs in the chain unless
-TOP_ECO=0; the slice's (`make slice-eco`) only with SLICE_ECO=1. `make handoff` collects the hand-off
+TOP_ECO=0, and the slice's (`make slice-eco`, which routes the whole
+slice again from the guides) unless SLICE_ECO=0. `make handoff` collects the hand-off
 views into build/handoff (doc/integration.rst), and `make power-activity`
 gives power with the workload's activity. `make signoff` rebuilds both
 levels and runs the sign-off command on each, the own checks (floorplan,
