@@ -218,3 +218,37 @@ was already built against this slice.
 pass; the project's own port clock check fails its 30 ps at +35.7 ps (SS),
 +34.6 ps (TT) and +33.9 ps (FF), at u_fifo read_select[10] and
 write_select[7], registers of the ungated tree.
+
+7 Top build
+===========
+
+The top was placed against the slice's tree views while the slice routed
+(flow of commit f1d3c6a; the route thread setting of a203337 does not
+enter the placement stages), and its tree stage read the fifth build's
+routed slice views (the LEFs compared equal). Figures from
+build/zrop_top/reports/\*.summary.
+
+::
+
+   clock tree: slice clock tree path 311.5 to 478.4 ps in build/zrop_slice/views/zrop_slice_slow.lib
+   clock tree: u_slice0/clk at 483.8 ps with 0 pads, target 478.8 ps (median 873.7, insertion 394.9)
+   clock tree: u_slice1/clk at 480.2 ps ...    u_slice2/clk at 483.8 ps ...    u_slice3/clk at 480.2 ps
+   clock tree: 5 delay buffers ahead of the top's tree
+
+===============================  ==========  =========  ==========  ===========
+Stage                            Setup WNS   Setup TNS  Hold        Hold TNS
+===============================  ==========  =========  ==========  ===========
+clock tree, repaired, SS         0.0         0.0        -74.1       -223.6
+clock tree, repaired, FF         0.0         0.0        -84.1       -881.4
+global route, repaired, SS       0.0         0.0        -93.9       -93.9
+global route, repaired, FF       0.0         0.0        -73.3       -673.7
+===============================  ==========  =========  ==========  ===========
+
+Setup now holds after the global route's repair (-11.8 ps in the fourth
+build). Hold repair left 39 endpoints at FF: u_store_sequencer ready_port
+from its port bin_store_ready (-93.9 ps at SS), the mask return registers
+of slice 3 (g_slice[3] pass and tag, -13 to -33 ps at FF) and
+u_crossing cross_ack SI (-29.8 ps). They are the top ECO's to mend
+(flow/top_eco.tcl). The detailed route ran at twelve threads: 7,937
+violations after its first iteration (about 20 minutes), 60 after the
+fourth, 18 after the seventh, each later iteration taking about ten minutes.
