@@ -252,3 +252,23 @@ u_crossing cross_ack SI (-29.8 ps). They are the top ECO's to mend
 (flow/top_eco.tcl). The detailed route ran at twelve threads: 7,937
 violations after its first iteration (about 20 minutes), 60 after the
 fourth, 18 after the seventh, each later iteration taking about ten minutes.
+
+8 Where the build stood, and what was not run
+=============================================
+
+At the session's end the top's detailed route was still running. From its
+seventh iteration on it held 18 markers, all of one kind::
+
+   [INFO DRT-0199]   Number of violations = 18.
+   Viol/Layer          M5
+   Rect Only           18
+
+each iteration taking one to nine minutes, against an end at iteration 40.
+M5 carries the top's clock trunk on the double width and spacing rule
+(``clock tree: 4 trunk nets on the double width and spacing rule``), the
+likely place of non-rectangular shapes; the router's marker file is
+written only at the stage's end, so the markers' nets were not read. The
+top's ECO, final stage and sign-off, flat timing, the scan flush with SDF
+delays, the bus plan check, the floorplan check and the scan func check
+did not run on the fifth build. The slice's tree-stage fix for registers
+on level-one nets (section 6) was not made.
