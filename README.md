@@ -39,22 +39,22 @@ sign-off's recorded figures.
 | Block rate, colliding | half of the above | 500 | bench +test=workload |
 | Quad latency, uncontended | at most 20 cycles | 15 on the RTL with the top's port registers; the bench passes on the routed slice netlist of the fourth build | bench; gatesim in the slice's sign-off |
 | Slice cells | about 26,000 | 34,353 logic cells, 61,808 cells with taps, tree and repair buffers | slice global route, fifth build |
-| Top cells | about 14,000 | 16,216 logic cells, 49,368 cells after global route repair | top global route, fourth build |
+| Top cells | about 14,000 | 16,216 logic cells, 48,785 cells after global route repair | top global route, fifth build |
 | Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.5% | slice sign-off, fifth build |
 | Slice setup at SS | 0 ps at sign-off | +7.3 ps | slice sign-off, fifth build |
 | Slice hold | 0 ps at sign-off | +2.2 ps at FF (slice ECO routed the whole design again) | slice sign-off, fifth build |
 | Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 36.2 ps; clock-pin slew 77.2 ps at TT on 15 of 8,048 pins | slice sign-off, fifth build |
 | Slice static IR drop | at most 1.0% | 0.42% (2.95 mV) | slice sign-off, fifth build |
 | Slice DRC and LVS | clean | LVS pass; 8 M4.S.2 markers between two pins of the kit's SRAM abstract (134 on the SRAM alone) | slice sign-off, fifth build; scripts/sram_drc_case.sh |
-| Slice clk pins, top | within 20 ps of each other | 480.1 to 483.8 ps at the tree stage, 5 delay buffers ahead of the top's tree | top tree stage, fourth build |
-| Top setup at SS | 0 ps at sign-off | -11.8 ps after global route repair (u_slice3 cfg_clear), with the func setup checks of scan chains 0 to 7 false | top global route, fourth build |
-| Top hold | 0 ps at sign-off | -70.2 ps at FF on 20 endpoints (-89.6 ps at SS, ready_port from its port) after global route repair | top global route, fourth build |
+| Slice clk pins, top | within 20 ps of each other | 480.2 to 483.8 ps at the tree stage, 5 delay buffers ahead of the top's tree | top tree stage, fifth build |
+| Top setup at SS | 0 ps at sign-off | 0.0 ps after global route repair (the detailed route had not ended) | top global route, fifth build |
+| Top hold | 0 ps at sign-off | -93.9 ps at SS (ready_port from its port) and -73.3 ps at FF on 39 endpoints after global route repair, left to the ECO | top global route, fifth build |
 | Top static IR drop | at most 2.0% | 1.15% VDD and 1.25% VSS by analyze_power_grid on the second build's power; 3.54% VSS in the second build's sign-off | own analysis; top sign-off, second build |
 | Flat timing, func | 0 ps | setup -173.7 ps at SS, hold -151.3 ps at FF | make flat-timing, second build |
 | Scan flush | every chain | slice 2 of 2; top 9 of 9 at SS with SDF delays, chains 4 to 7 one shift short at FF | scan-flush-slice, scan-flush-top-sdf, second build |
-| SLVT share | at most 35% per level | slice 0.8%, top 1.0% | slice final, top tree stage, fourth build |
+| SLVT share | at most 35% per level | slice 0.8% (sign-off database), top 1.3% after global route | make check-slice, top global route, fifth build |
 | Channel between slices | at most 12 um | 8.64 um | check-channel-top, second build |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN (24 passed; open drc, slack, clocks, electrical, all on the pending list), fourth build; top SIGNOFF FAIL, second build | slice and top sign-off |
+| Sign-off | SIGNOFF PASS at both levels | slice: open drc (tool row) and clock-pin slew only, fifth build (the --record run read FAIL on two pending rows with nothing left under them, since removed); top SIGNOFF FAIL, second build | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
 
