@@ -272,3 +272,16 @@ top's ECO, final stage and sign-off, flat timing, the scan flush with SDF
 delays, the bus plan check, the floorplan check and the scan func check
 did not run on the fifth build. The slice's tree-stage fix for registers
 on level-one nets (section 6) was not made.
+
+9 Slice sign-off with the pending rows renewed
+==============================================
+
+``signoff run signoff/zrop_slice.toml -j 4 --out
+build/signoff/zrop_slice_rerun`` (no --record) on the same final database,
+after the slack and electrical rows left signoff/pending, ended::
+
+   SIGNOFF OPEN zrop_slice (not signed off): 27 passed; open: drc, clocks;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+and its record check found the figures equal to runs/signoff.csv (22 of 22
+items).

@@ -54,7 +54,7 @@ sign-off's recorded figures.
 | Scan flush | every chain | slice 2 of 2; top 9 of 9 at SS with SDF delays, chains 4 to 7 one shift short at FF | scan-flush-slice, scan-flush-top-sdf, second build |
 | SLVT share | at most 35% per level | slice 0.8% (sign-off database), top 1.3% after global route | make check-slice, top global route, fifth build |
 | Channel between slices | at most 12 um | 8.64 um | check-channel-top, second build |
-| Sign-off | SIGNOFF PASS at both levels | slice: open drc (tool row) and clock-pin slew only, fifth build (the --record run read FAIL on two pending rows with nothing left under them, since removed); top SIGNOFF FAIL, second build | slice and top sign-off |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN (27 passed; open drc, a tool row, and clocks, the clock-pin slew), fifth build, after the --record run read FAIL on two pending rows with nothing left under them; top SIGNOFF FAIL, second build | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
 
