@@ -93,6 +93,8 @@ set leaf_span [expr {round($::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron])
 set split_nets 0
 set split_buffers 0
 set moved_drivers 0
+set trunk_buffers 0
+set trunk_registers 0
 foreach net [$block getNets] {
   set driver ""
   set sinks {}
@@ -108,6 +110,32 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $sinks] == 0} continue
+  if {$other_loads > 0 && [info exists ::env(CTS_TRUNK_LEAF)] && $::env(CTS_TRUNK_LEAF) ne ""} {
+    # Registers on a net that also drives tree buffers or gates sit on the
+    # trunk's wire: the fifth build's worst clock-pin slew (77.2 ps at TT,
+    # u_compare/g_half[1] merged_clk) was one register on a level-one net
+    # whose BUFx12 drove 14 BUFx8 over 66 x 124 um. Each group of them gets
+    # a leaf buffer of its own on that net, beside the group.
+    set index 0
+    foreach group [sink_groups $sinks $leaf_span] {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TRUNK_LEAF)] [$driver getName]_trunk_$index]
+      set group_net [odb::dbNet_create $block [$net getName]_trunk_$index]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      $buffer setLocation {*}[group_centre $group]
+      $buffer setPlacementStatus PLACED
+      incr index
+      incr trunk_buffers
+      incr trunk_registers [llength $group]
+    }
+    continue
+  }
   set driver_point [$driver getLocation]
   set groups [sink_groups $sinks $leaf_span]
   if {[llength $groups] == 1 && [within_reach [lindex $groups 0] $driver_point $leaf_span]} continue
@@ -140,6 +168,7 @@ foreach net [$block getNets] {
   incr split_nets
 }
 report_summary "clock tree: $split_nets wide leaf nets, $moved_drivers drivers moved, $split_buffers buffers added"
+report_summary "clock tree: $trunk_registers registers on trunk nets behind $trunk_buffers leaf buffers"
 
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree

@@ -52,6 +52,10 @@ SLICE_CTS_DIAMETER    := 30
 SLICE_CTS_LEAF_SPAN   := 40
 SLICE_CTS_PORT_WINDOW := 40
 SLICE_MACRO_BUFFER    := BUFx4_ASAP7_75t_L
+# Registers that the builder leaves on trunk nets get a leaf buffer of
+# their own (flow/cts.tcl); empty turns it off. Added after the fifth build
+# (clock-pin slew 77.2 ps at TT on 15 pins), not yet run through a build.
+SLICE_CTS_TRUNK_LEAF  := BUFx4_ASAP7_75t_L
 SLICE_MACRO_LEAD      := 45
 
 # Repair after the tree and after global routing, at SS and FF together.
@@ -183,6 +187,7 @@ slice-cts: slice-place
 	    CTS_CLUSTER_SIZE=$(SLICE_CTS_CLUSTER) CTS_CLUSTER_DIAMETER=$(SLICE_CTS_DIAMETER) \
 	    CTS_LEAF_SPAN=$(SLICE_CTS_LEAF_SPAN) CTS_PORT_WINDOW=$(SLICE_CTS_PORT_WINDOW) \
 	    CTS_MACRO_BUFFER=$(SLICE_MACRO_BUFFER) CTS_MACRO_LEAD=$(SLICE_MACRO_LEAD) \
+	    CTS_TRUNK_LEAF=$(SLICE_CTS_TRUNK_LEAF) \
 	    SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
 	    $(OPENROAD_RUN) flow/cts.tcl
 

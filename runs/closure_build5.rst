@@ -285,3 +285,25 @@ after the slack and electrical rows left signoff/pending, ended::
 
 and its record check found the figures equal to runs/signoff.csv (22 of 22
 items).
+
+10 Clock-pin slew: causes and a change for the next build
+=========================================================
+
+An OpenSTA session on the final database with the TT SPEF listed the 15
+clock pins over 60 ps: u_compare/g_half[1].row[154] (77.2 ps, the one
+register on a trunk net that drives 14 BUFx8), six registers of the
+ungated tree on clknet_3_2_0_clk_regs (62.3 to 71.4 ps) and eight of the
+twelve registers on clknet_2_1__leaf_u_issue.origin_clk (64.3 to 68.2 ps).
+
+The tree stage now gives registers on trunk nets a leaf buffer of their
+own (flow/cts.tcl, SLICE_CTS_TRUNK_LEAF). A tree stage run on this build's
+placed database in a scratch folder reported::
+
+   clock tree: 1 registers on trunk nets behind 1 leaf buffers
+
+so it covers the first cause only; it has not run through a build. A trial
+on this build's global route database that upsized leaf drivers (BUFx4 to
+BUFx8 to BUFx12) wherever a register's clock pin exceeded 65 ps at SS
+resized 6 drivers and left 15 pins over 65 ps at SS; the SS estimate also
+ranked the pins differently from sign-off at TT (u_fifo g_entry[9] leaves
+at 73 ps at SS pass at TT). It was not kept.
