@@ -375,6 +375,122 @@ estimate_parasitics -placement
 set hook_master [[ord::get_db] findMaster $::env(TOP_CTS_SLICE_BUFFER)]
 
 # ----------------------------------------------------------------------------
+# Wide leaf nets
+# ----------------------------------------------------------------------------
+# The sixth run's sign-off read 105 register clock pins over 60 ps of slew
+# at TT (117.9 ps worst): leaf nets of the ungated tree with up to 35
+# registers over 35 to 50 um, and five nets driven by the clock net repair's
+# wire buffers with 2 to 19 loads over up to 75 um (runs/closure_build6.rst,
+# section 6). Each net on which a register or clock gate clock pin reads
+# over TOP_CTS_LEAF_SLEW ps at the slow corner (placement estimate) has its
+# loads halved across their longer side until each group spans at most
+# TOP_CTS_LEAF_SPAN um in width plus height and holds at most
+# TOP_CTS_LEAF_FANOUT loads. The driver moves to the first group's centre,
+# and each other group gets a copy of the driver, on the driver's input net,
+# at its centre, so that the number of stages stays as it was.
+proc split_leaf_loads {pins limit fanout} {
+  if {[llength $pins] < 2} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit * $::dbu && [llength $pins] <= $fanout} {
+    return [list $pins]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set located [lmap pin $pins {concat $pin [lrange [$pin getAvgXY] 1 2]}]
+  set sorted [lmap entry [lsort -integer -index $index $located] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_leaf_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $fanout] \
+                 [split_leaf_loads [lrange $sorted $half end] $limit $fanout]]
+}
+
+proc slow_clock_pin_nets {limit} {
+  set nets [dict create]
+  set pins 0
+  set worst 0.0
+  foreach pattern {SDF* DFF* ICG*} {
+    set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
+    if {[llength $cells] == 0} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $cells -filter "name == CLK"] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        continue
+      }
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        incr pins
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  return [list $pins $worst [dict keys $nets]]
+}
+
+set leaf_limit $::env(TOP_CTS_LEAF_SLEW)
+set split_drivers 0
+set split_copies 0
+for {set round 0} {$round < 3} {incr round} {
+  lassign [slow_clock_pin_nets $leaf_limit] slow_pins worst slow_nets
+  report_summary [format "clock tree: leaf split round %d, %d clock pins over %s ps at SS (worst %.1f ps) on %d nets" \
+    $round $slow_pins $leaf_limit $worst [llength $slow_nets]]
+  if {[llength $slow_nets] == 0} {
+    break
+  }
+  set changed 0
+  foreach name $slow_nets {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] || ![string match BUF* [[$driver getMaster] getName]]} {
+      report_summary "clock tree: slow leaf net $name left as it is (its driver is no buffer)"
+      continue
+    }
+    set groups [split_leaf_loads $loads $::env(TOP_CTS_LEAF_SPAN) $::env(TOP_CTS_LEAF_FANOUT)]
+    set input_net [[$driver findITerm A] getNet]
+    $driver setLocation {*}[pins_centre [lindex $groups 0]]
+    incr split_drivers
+    set copy 0
+    foreach group [lrange $groups 1 end] {
+      incr copy
+      set label [$driver getName]_leaf${round}_$copy
+      set clone [odb::dbInst_create $block [$driver getMaster] $label]
+      set clone_net [odb::dbNet_create $block ${label}_clk]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect $input_net
+      [$clone findITerm Y] connect $clone_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation {*}[pins_centre $group]
+      $clone setPlacementStatus PLACED
+      incr split_copies
+    }
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+report_summary "clock tree: $split_drivers slow leaf drivers moved, $split_copies driver copies added"
+
+# ----------------------------------------------------------------------------
 # Delay of the ungated registers
 # ----------------------------------------------------------------------------
 # The delay buffers that the tree builder puts ahead of the ungated
