@@ -39,6 +39,16 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Setup in func mode, then hold with scan_en free so that shift paths are
 # repaired as in the earlier stages
+# The global route comes afresh in this session. Rebuilt from the route
+# stage's guides, it missed a pin of u_depth/_3196_ in the seventh build,
+# whose route stage had removed 51 buffers without loads and routed globally
+# again, and repair_timing stopped at once (RSZ-0074, "found route to 1
+# pins, expected 2"). The whole route below follows the new guides.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -allow_congestion
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
   -max_utilization 70
