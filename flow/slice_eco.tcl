@@ -49,9 +49,14 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 pin_access
 global_route -congestion_iterations 50 -allow_congestion
+# Without buffer removal: in the seventh build's ECO, with buffer removal
+# first in the move sequence, repair_timing stopped in its first pass on
+# u_depth/_3196_, the net of u_depth/_5994_ and two buffers (RSZ-0074,
+# "found route to 1 pins, expected 2"), also with a global route made
+# afresh in the same session.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
-  -max_utilization 70
+  -skip_buffer_removal -max_utilization 70
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2 \
   -max_utilization 70
