@@ -85,7 +85,10 @@ for {set round 0} {$round < 2} {incr round} {
   set added [port_clock_align_gates $port_pins $port_buffer port_clk_top $reference 1 $latencies]
   incr gate_buffers $added
   if {$added == 0} break
-  detailed_placement
+  # The project's legalisation: the buffers stand beside gates in full
+  # station fences or over the slices, where detailed_placement alone found
+  # no site for four of them (DPL-0036, seventh build)
+  legalise "global route port clocks"
   global_route -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) -allow_congestion
   estimate_parasitics -global_routing
   read_sdc $::env(SDC_FUNC)
