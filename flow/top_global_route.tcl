@@ -82,14 +82,22 @@ set gate_buffers 0
 for {set round 0} {$round < 2} {incr round} {
   lassign [top_port_latencies $port_pins] reference latencies spread
   report_summary "global route: [dict size $port_pins] clk port registers from the mean: $spread"
+  # The buffers and the cells that legalisation moves are routed
+  # incrementally, as in the repair below: a second whole global route
+  # after them left routes missing to pins (EST-0026) and stopped the next
+  # repair_design (EST-0104, inconsistent parasitics state; seventh build).
+  global_route -start_incremental
   set added [port_clock_align_gates $port_pins $port_buffer port_clk_top $reference 1 $latencies]
   incr gate_buffers $added
-  if {$added == 0} break
+  if {$added == 0} {
+    global_route -end_incremental
+    break
+  }
   # The project's legalisation: the buffers stand beside gates in full
   # station fences or over the slices, where detailed_placement alone found
   # no site for four of them (DPL-0036, seventh build)
   legalise "global route port clocks"
-  global_route -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) -allow_congestion
+  global_route -end_incremental
   estimate_parasitics -global_routing
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
