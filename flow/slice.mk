@@ -107,7 +107,12 @@ SLICE_ECO          ?= 1
 # the fifth build, so the ECO routes the whole design again from the guides
 # (flow/slice_eco.tcl)
 SLICE_ECO_WHOLE_ROUTE := 1
-SLICE_FINAL_SOURCE := $(if $(filter 1,$(SLICE_ECO)),7_eco,7_route)
+SLICE_FINAL_SOURCE := $(if $(filter 1,$(SLICE_ECO)),7_mend,7_route)
+# Hold mend by threshold voltage after the ECO (flow/slice_mend.tcl): short
+# paths within MEND_HOLD_TARGET ps at FF get slower flavours where the
+# setup slack is at least MEND_SETUP_SLACK ps
+SLICE_MEND_HOLD_TARGET := 3
+SLICE_MEND_SETUP_SLACK := 30
 
 # Fill and final files
 # Each flavour's implant needs its own filler
@@ -137,7 +142,7 @@ COMMON_TCL := flow/setup.tcl
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place \
-  slice-cts slice-global-route slice-route slice-eco slice-final slice-views slice-abstract-placed \
+  slice-cts slice-global-route slice-route slice-eco slice-mend slice-final slice-views slice-abstract-placed \
   ci-slice check-floorplan-slice check-slice
 
 slice-synth:
@@ -234,8 +239,17 @@ slice-eco: slice-route
 	    THREADS=$(SLICE_ROUTE_THREADS) \
 	    $(OPENROAD) -exit -no_init -threads $(SLICE_ROUTE_THREADS) flow/slice_eco.tcl
 
+slice-mend: slice-eco
+	@$(STAGE) 7_mend $(SLICE_BUILD) $(SLICE_BUILD)/7_mend.odb \
+	  flow/slice_mend.tcl $(COMMON_TCL) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/7_eco.odb -- \
+	  env $(SLICE_ENV) STAGE=7_mend INPUT_DB=$(SLICE_BUILD)/7_eco.odb \
+	    INPUT_SPEF=$(SLICE_BUILD)/7_eco.spef OUTPUT_DB=$(SLICE_BUILD)/7_mend.odb \
+	    TIMING_CORNERS="$(SLICE_REPAIR_CORNERS)" \
+	    MEND_HOLD_TARGET=$(SLICE_MEND_HOLD_TARGET) MEND_SETUP_SLACK=$(SLICE_MEND_SETUP_SLACK) \
+	    $(OPENROAD_RUN) flow/slice_mend.tcl
+
 # The SRAM layout is streamed from the kit's LEF at run time, into the build
-slice-final: $(if $(filter 1,$(SLICE_ECO)),slice-eco,slice-route)
+slice-final: $(if $(filter 1,$(SLICE_ECO)),slice-mend,slice-route)
 	@$(STAGE) 8_final $(SLICE_BUILD) $(SLICE_BUILD)/6_final.gds \
 	  flow/final.tcl flow/gds.py $(COMMON_TCL) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/$(SLICE_FINAL_SOURCE).odb -- \
 	  bash -c 'env $(SLICE_ENV) STAGE=8_final INPUT_DB=$(SLICE_BUILD)/$(SLICE_FINAL_SOURCE).odb \

@@ -110,6 +110,9 @@ report_summary "global route: $gate_buffers buffers ahead of clock gates for the
 # The fences are released first (flow/top_common.tcl), and new buffers are
 # legalised off the slices.
 report_summary "global route: [release_regions]"
+# Parasitics again after the port clock buffers: without it repair_design
+# stopped with EST-0104 (inconsistent parasitics state) in the seventh build
+estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 legalise "global route repair_design"
