@@ -238,12 +238,13 @@ top-cts: top-place top-slice-views
 
 top-global-route: top-cts
 	@$(STAGE) 6_1_global_route $(TOP_BUILD) $(TOP_BUILD)/6_1_global_route.odb \
-	  flow/top_global_route.tcl flow/top_common.tcl flow/port_clock.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) \
+	  flow/top_global_route.tcl flow/top_global_repair.tcl flow/top_common.tcl flow/port_clock.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) \
 	  $(TOP_SDC_FUNC) $(TOP_BUILD)/5_cts.odb -- \
-	  env $(TOP_ENV) $(TOP_CORNER_ENV) STAGE=6_1_global_route \
+	  bash -c 'for script in top_global_route top_global_repair; do \
+	    env $(TOP_ENV) $(TOP_CORNER_ENV) STAGE=6_1_global_route \
 	    TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) TOP_ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" \
 	    TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) TOP_PORT_CLOCK_BUFFER=$(TOP_PORT_CLOCK_BUFFER) \
-	    $(TOP_OPENROAD_RUN) flow/top_global_route.tcl
+	    $(TOP_OPENROAD_RUN) flow/$$script.tcl || exit 1; done'
 
 top-route: top-global-route
 	@$(STAGE) 6_route $(TOP_BUILD) $(TOP_BUILD)/6_route.odb \

@@ -104,56 +104,9 @@ for {set round 0} {$round < 2} {incr round} {
 }
 report_summary "global route: $gate_buffers buffers ahead of clock gates for the port registers"
 
-# ----------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ----------------------------------------------------------------------------
-# The fences are released first (flow/top_common.tcl), and new buffers are
-# legalised off the slices.
-report_summary "global route: [release_regions]"
-# Parasitics again after the port clock buffers: without it repair_design
-# stopped with EST-0104 (inconsistent parasitics state) in the seventh build
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-legalise "global route repair_design"
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-hold_summary "global route"
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
-# repair_timing legalises its hold buffers itself, within 500 sites and 100
-# rows. Should that still fail (DPL-0036), the failure is caught, the
-# project's legalisation places the buffers, and the repair runs once more.
-foreach attempt {1 2} {
-  set failed [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10} message]
-  global_route -start_incremental
-  legalise "global route repair_timing $attempt"
-  global_route -end_incremental
-  if {!$failed} {
-    break
-  }
-  report_summary "global route: hold repair $attempt stopped: $message"
-  estimate_parasitics -global_routing
-}
-check_placement -verbose
-global_connect
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-hold_summary "global route repaired"
-set_case_analysis 0 [get_ports scan_en]
-corner_timing_summary "global route repaired"
-set slvt_share [cell_summary "global route repaired"]
-report_checks -path_delay max -group_path_count 20 -format end > $reports/6_1_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format end >> $reports/6_1_paths.rpt
-report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports/6_1_paths.rpt
-report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $reports/6_1_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_drv.rpt
-
-# The kit's technology LEF has no antenna rules
-report_summary "global route: [check_antennas] antenna nets"
-write_db $build/6_1_global_route.odb
+# The repair runs in a session of its own (flow/top_global_repair.tcl) on
+# a global route made afresh: in this session, after the incremental routes
+# of the port clock buffers, repair_design stopped with EST-0104
+# (inconsistent parasitics state) in the seventh build, also with the
+# parasitics estimated again just before it.
+write_db $build/6_0_port_clock.odb
