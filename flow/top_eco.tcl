@@ -57,7 +57,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer
 
 # repair_timing can leave a few hold endpoints (RSZ-0064; three at FF on
 # the fourth build's global route, among them u_store_sequencer ready_port
-# from its port). Each gets a buffer, up to six rounds, at the pin of its
+# from its port). Each gets a buffer, up to twelve rounds, at the pin of its
 # shortest path nearest the endpoint whose setup slack exceeds 20 ps and one
 # and a half times the miss. On the fifth build's global route 39 endpoints
 # (u_mask_return g_slice[*] pass and tag) were left at -73.3 ps at FF: their
@@ -117,7 +117,10 @@ proc mend_hold {round} {
   }
   return [list $mended $skipped]
 }
-for {set round 0} {$round < 6} {incr round} {
+# Twelve rounds: the seventh build's global route left u_store_sequencer
+# ready_port at -120.0 ps at SS and -86.4 ps at FF from its port, and a
+# BUFx2 adds about 12 ps at FF, so six rounds would mend it only in part.
+for {set round 0} {$round < 12} {incr round} {
   lassign [mend_hold $round] mended skipped
   report_summary "eco: hold mend round $round, $mended buffers, $skipped endpoints without setup slack"
   if {$mended == 0} {

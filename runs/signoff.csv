@@ -12,9 +12,9 @@ zrop_slice,core_area_um2,33390.8
 zrop_slice,die_area_um2,33443
 zrop_slice,excepted_endpoints,0
 zrop_slice,exceptions,2
-zrop_slice,hold_slack_ns,-0.002382
+zrop_slice,hold_slack_ns,0.004849
 zrop_slice,period_ns,1
-zrop_slice,power_mw,53.8497
+zrop_slice,power_mw,53.8496
 zrop_slice,setup_slack_ns,0.01183
 zrop_slice,synth_cells,42580
 zrop_slice,timed_endpoints,35038
