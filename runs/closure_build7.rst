@@ -1,0 +1,82 @@
+.. ===========================================================================
+.. closure_build7.rst : both levels rebuilt from synthesis in one make
+.. chain; the slice signed off but for its DRC tool row
+.. ===========================================================================
+
+==================================================================
+Run record: seventh build, both levels from synthesis to sign-off
+==================================================================
+
+1 Starting point
+================
+
+The build folder was empty, so both levels were built from synthesis by
+make: ``make slice-views``, then ``make top-place`` once the slice's tree
+stage had finished, then ``make top-global-route`` and ``make top-final``
+on the routed slice's views. Flow fixes met on the way were committed and
+the stage that stopped was run again (sections 2 and 4); no stage was run
+by hand. Sign-off is signoff 1.6d. Stage times and summaries come from
+build/zrop_slice and build/zrop_top (logs/times.txt, reports/\*.summary).
+
+2 Slice
+=======
+
+The tree stage moved 2 leaf drivers for clock-pin slew (rule of commit
+7903a5c), and global route repair ended at setup 0.0 ps at SS, hold +16.1
+ps at SS and -0.9 ps at FF, 60,679 cells, port registers 438.8 to 503.8 ps
+(mean 470.7 ps), as in the scratch build of runs/closure_build6.rst
+section 4: the flow repeats exactly at its thread counts.
+
+================  ==============================================================
+Stage             Result
+================  ==============================================================
+detailed route    17,429 -> 2,341 -> 1,522 ... -> 0 markers; 51 buffers without
+                  loads removed before it; FF hold -8.0 ps on 20 D pins, SS
+                  setup -1.5 ps on 9 endpoints
+ECO, first try    stopped in its first setup pass: RSZ-0074 "Failed to build
+                  tree from global routes for pin u_depth/_5994_/Y and net
+                  u_depth/_3196_ ... found route to 1 pins, expected 2", with
+                  UnbufferMove first in the move sequence; the same again
+                  with a global route made afresh in the ECO session
+                  (commit bc4bb27)
+ECO               setup repair without buffer removal (commit eeec1d5,
+                  flow/slice_eco.tcl; the fresh global route of bc4bb27
+                  stays in, although it did not cure the stop, and its
+                  comment's first cause, guides rebuilt from the route
+                  stage, was not borne out; the commit message of eeec1d5
+                  calls it reverted, which it was not): 3 cells resized, 60 hold
+                  buffers, whole route 17,350 -> 2,337 -> 1,716 ... -> 0
+                  markers; SS setup 0.0, hold +14.1; FF hold -2.4 ps on 1 D pin
+mend (new stage)  flow/slice_mend.tcl: u_compare g_half[1].row[191] (the
+                  launching register of that path, whose only logic is one
+                  INVx1 of the R flavour) SDFHx1 L to R, setup slack at its
+                  output 380.3 to 344.7 ps; FF hold +4.8 ps
+final, views      the views written from the mended database are byte for
+                  byte those of the ECO database (LEF and the three Liberty
+                  files compared with cmp), so the top's stages, which hash
+                  them, stood
+================  ==============================================================
+
+Sign-off of the ECO database before the mend (``signoff run
+signoff/zrop_slice.toml --record -j 4``): SIGNOFF FAIL, 25 passed; slack
+failed on that one endpoint (hold -2.382 ps at FF, func and shift), clocks
+failed only on its pending row, which had nothing left under it (clock-pin
+slew now passes) and was removed; drc open on its tool row.
+
+Sign-off of the mended slice, same command (build/signoff/zrop_slice):
+
+==========================  =========================================
+Figure                      Seventh build (fifth build)
+==========================  =========================================
+Verdict                     SIGNOFF OPEN, 27 passed; open drc (OPEN, 27 passed; open drc, clocks)
+Setup at SS                 +11.8 ps (+7.3)
+Hold at FF                  +4.8 ps (+2.2)
+Port skew                   39.5 ps against 50 (36.2)
+Clock-pin slew at TT        54.0 ps against 60 (77.2)
+IR drop                     VDD 0.42%, VSS 0.38% (0.42%)
+Power                       53.85 mW
+DRC                         the 8 M4.S.2 markers of the tool row
+==========================  =========================================
+
+So the slice passes every check but drc, whose 8 M4.S.2 markers lie inside
+the kit's SRAM abstract (the 'tool:' row of signoff/pending).
