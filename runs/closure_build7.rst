@@ -80,3 +80,67 @@ DRC                         the 8 M4.S.2 markers of the tool row
 
 So the slice passes every check but drc, whose 8 M4.S.2 markers lie inside
 the kit's SRAM abstract (the 'tool:' row of signoff/pending).
+
+3 Top tree stage: wide leaf nets
+================================
+
+The sixth run's sign-off read 105 register clock pins over 60 ps of slew at
+TT (runs/closure_build6.rst section 6). The tree stage now splits every
+leaf net on which a register or clock gate clock pin reads over 45 ps at SS
+with the placement estimate: its loads are halved across their longer side
+until each group spans at most 40 um (width plus height) and 12 loads; the
+driver moves to the first group's centre and each other group gets a copy
+of the driver on the same input net, so the number of stages stays (commit
+edd6af7, flow/top_cts.tcl). From the stage's summary:
+
+======  ===========================  ==========  =====
+Round   Clock pins over 45 ps (SS)   Worst (ps)  Nets
+======  ===========================  ==========  =====
+0       162                          137.2       16
+1       7                            64.1        3
+2       3                            49.4        2
+======  ===========================  ==========  =====
+
+21 drivers moved and 29 copies were added. The tree stage then put the four
+slice clk pins at 558.1, 577.8, 558.1 and 577.8 ps (target 567.4 ps: top
+median 945.1 ps less the slice views' insertion of 377.7 ps), with one
+delay buffer ahead of the top's tree; clk registers 892.6 to 1,225.6 ps,
+median 948.4 ps.
+
+4 Top global route: port clock alignment in the flow
+====================================================
+
+The port clock alignment of commit d27e8b7 had been tried only on a copy of
+a routed database. In the stage it stopped three times, each fixed and the
+stage run again:
+
+==================================================  ============================================
+Stop                                                Change
+==================================================  ============================================
+DPL-0036 on the four port_clk_top_gate_buf          the buffers are legalised by the project's
+buffers (detailed_placement)                        procedure, off the slices and into their
+                                                    fences (74861a6)
+EST-0026 (missing routes to pins) after a whole     the buffers go in between global_route
+second global route, then EST-0104 at               -start_incremental and -end_incremental
+repair_design                                       (559a5d8)
+EST-0104 at repair_design, also with parasitics     the repair runs in a second session
+estimated again just before it (ac5407d)            (flow/top_global_repair.tcl) on a global
+                                                    route made afresh from 6_0_port_clock.odb
+                                                    (b69e30e)
+==================================================  ============================================
+
+Port registers of clk from the mean arrival, sign-off's own measure
+(::clock_arrival::measure), at global route:
+
+=====================  ===============  ===============
+                       SS (ps)          FF (ps)
+=====================  ===============  ===============
+before alignment       -53.1 to +55.5   -32.5 to +41.9
+after 6 gate buffers   -14.7 to +55.0   -7.6 to +41.6
+=====================  ===============  ===============
+
+The alignment only delays early gated subtrees, so the late side stays at
++55 ps at SS. Global route repair ended at setup -18.7 ps at SS and one hold
+miss, u_store_sequencer ready_port from the bin_store_ready port, at -120.0
+ps at SS and -86.4 ps at FF, which repair_timing left; the ECO's hold mend
+now runs up to twelve rounds (417b0c9). 50,565 cells, utilisation 75.5%.

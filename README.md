@@ -16,8 +16,8 @@ The left picture is the routed top of the sixth run (235.008 x 794.88 um),
 its GDS with the slices' own GDS merged: the four slices around the spine,
 whose north-south wires on M7 show in violet, and the south band with the
 block pipeline and the four plane buffer SRAMs (record
-runs/closure_build6.rst). The right picture is the fifth build's slice GDS
-(96.768 x 345.6 um, record runs/closure_build5.rst). Both are drawn with
+runs/closure_build6.rst). The right picture is the seventh build's slice
+GDS (96.768 x 345.6 um, record runs/closure_build7.rst). Both are drawn with
 metals M1 to M7 in colour by scripts/gds_picture.py.
 
 ## Targets and results
@@ -39,15 +39,15 @@ sign-off's recorded figures.
 | Block rate, alternating bank pairs | 1000 blocks per 1000 cycles | 1000 | bench +test=workload |
 | Block rate, colliding | half of the above | 500 | bench +test=workload |
 | Quad latency, uncontended | at most 20 cycles | 15 on the RTL with the top's port registers; the bench with its latency check passes on the routed top netlist (gatesim 24 of 24 items, four slices as RTL) | bench; gatesim in the top's sign-off, sixth run |
-| Slice cells | about 26,000 | 34,353 logic cells, 61,808 cells with taps, tree and repair buffers | slice global route, fifth build |
+| Slice cells | about 26,000 | 34,353 logic cells, 60,699 cells with taps, tree and repair buffers | slice final stage, seventh build |
 | Top cells | about 14,000 | 16,216 logic cells, 48,298 cells after global route repair | top global route, sixth run |
-| Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.5% | slice sign-off, fifth build |
-| Slice setup at SS | 0 ps at sign-off | +7.3 ps | slice sign-off, fifth build |
-| Slice hold | 0 ps at sign-off | +2.2 ps at FF (slice ECO routed the whole design again) | slice sign-off, fifth build |
-| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 36.2 ps; clock-pin slew 77.2 ps at TT on 15 of 8,048 pins | slice sign-off, fifth build |
+| Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.3% | slice sign-off, seventh build |
+| Slice setup at SS | 0 ps at sign-off | +11.8 ps | slice sign-off, seventh build |
+| Slice hold | 0 ps at sign-off | +4.8 ps at FF (ECO with a whole route, then one register swapped from L to R by the hold mend stage) | slice sign-off, seventh build |
+| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 39.5 ps; clock-pin slew 54.0 ps at TT | slice sign-off, seventh build |
 | Top clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 58.1 ps at SS on 17 of 745 port registers; clock-pin slew 117.9 ps at TT on 105 of 6,559 pins | top sign-off, sixth run |
-| Slice static IR drop | at most 1.0% | 0.42% (2.95 mV) | slice sign-off, fifth build |
-| Slice DRC and LVS | clean | LVS pass; 8 M4.S.2 markers between two pins of the kit's SRAM abstract (134 on the SRAM alone) | slice sign-off, fifth build; scripts/sram_drc_case.sh |
+| Slice static IR drop | at most 1.0% | VDD 0.42% (2.95 mV), VSS 0.38% | slice sign-off, seventh build |
+| Slice DRC and LVS | clean | LVS pass; 8 M4.S.2 markers between two pins of the kit's SRAM abstract (134 on the SRAM alone) | slice sign-off, seventh build; scripts/sram_drc_case.sh |
 | Top routing, DRC and LVS | clean | 0 router markers; LVS pass; 346 M4.S.2 markers inside the slice instances, the slice's rule | top sign-off, sixth run |
 | Slice clk pins, top | within 20 ps of each other | 480.2 to 483.8 ps at the tree stage, 5 delay buffers ahead of the top's tree | top tree stage, sixth run |
 | Top setup at SS | 0 ps at sign-off | -40.7 ps on 8 endpoints (a long config hop into u_slice3; no ECO) | top sign-off, sixth run |
