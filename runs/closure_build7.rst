@@ -144,3 +144,59 @@ The alignment only delays early gated subtrees, so the late side stays at
 miss, u_store_sequencer ready_port from the bin_store_ready port, at -120.0
 ps at SS and -86.4 ps at FF, which repair_timing left; the ECO's hold mend
 now runs up to twelve rounds (417b0c9). 50,565 cells, utilisation 75.5%.
+
+5 Top detailed route, ECO and final stage
+=========================================
+
+===============  ===================================================================
+Stage            Result
+===============  ===================================================================
+detailed route   10,639 -> 1,691 -> ... -> 8 -> 3 -> 3 -> 0 markers in 3,442 s,
+                 alone on the machine; setup -72.9 ps at SS, hold -113.7 ps at SS
+                 (ready_port) and -85.2 ps at FF (TNS -1,187.0 ps)
+ECO              570 new cells, 50 resized; hold mend found nothing left after
+                 repair_timing (round 0, 0 buffers); whole route from the guides
+                 10,578 -> 1,628 -> ... -> 3 -> 3 -> 0 markers; setup -33.4 ps at
+                 SS (u_store_sequencer bin_store_data[9], TNS -523.6 ps), hold +8.1
+                 ps at SS, -14.3 ps at FF on 5 D pins (g_pair[0].u_quad_station
+                 data_out[182], [26], [231], [225], [226])
+final            186 s; 51,135 cells (16,215 logic), utilisation 75.5%, SLVT 1.9%
+===============  ===================================================================
+
+As in the slice, the ECO repairs on incremental global-route parasitics and
+then routes the whole top again, so the routed figures move by tens of ps:
+the hold fixed at -14.3 ps would need a mend on the routed database (as the
+slice's new stage does), and the setup misses at bin_store_data a repair
+that sees the routed wires. Neither was run in this session.
+
+6 Sign-off and the project's own checks
+=======================================
+
+Slice: section 2. make check-slice: floorplan, M6 tracks, SLVT (0.7%) pass;
+port skew +38.7 ps at SS from the mean against the project's 30 ps (sign-off's
+50 ps passes at 39.5 ps). make scan-flush-slice: SCAN FLUSH PASS.
+
+Top, on the final database of section 5:
+
+=======================  ======  ==========================================================
+Check                    Result  Figure
+=======================  ======  ==========================================================
+check-floorplan-top      pass    outline, block grid, keep-outs, pins, layers, 13 scan chains
+check-channel-top        pass
+check-busplan-top        fail    15 layer items: 0 to 123 bits of each spine bus on M7
+check-slvt-top           pass    1.9% against 35%
+check-scan-func          pass
+=======================  ======  ==========================================================
+
+The top's sign-off (``signoff run signoff/zrop_top.toml --record -j 4 --out
+build/signoff/zrop_top``), the top's scan flush without and with SDF and
+make flat-timing were running when this record was written; their results
+are not in it.
+
+7 What was not run
+==================
+
+* A hold mend and a setup repair on the top's routed database (section 5).
+* The top's sign-off and flat timing of this build had not finished at the
+  time of writing (section 6).
+* make signoff as one command; its steps ran one by one as above.

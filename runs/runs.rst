@@ -48,6 +48,12 @@ sixth top, sign-off, no ECO     top    final, sign-off   -40.7     -140.3     -0
 top port alignment (trial)      top    global route      --        --         --                --          --       --      closure_build6.rst
 slice leaf reach 20 um (trial)  slice  global route      --        --         --                --          --       --      closure_build6.rst
 slice slew rule (scratch)       slice  global route      0.0       0.0        16.1, -0.9        0           --       --      closure_build6.rst
+seventh slice build, route      slice  detailed route    -1.5      -4.9       12.9, -8.0        0           0        57.3%   closure_build7.rst
+seventh slice ECO and mend      slice  ECO, mend         0.0       0.0        14.1, 4.8         --          0        57.3%   closure_build7.rst
+seventh slice build, sign-off   slice  final, sign-off   11.8      0.0        14.6, 4.8         0           0        57.3%   closure_build7.rst
+seventh top build, GR           top    global route      -18.7     -467.8     -120.0, -86.4     0           --       75.5%   closure_build7.rst
+seventh top build, route        top    detailed route    -72.9     -595.7     -113.7, -85.2     0           0        75.5%   closure_build7.rst
+seventh top build, ECO          top    ECO, final        -33.4     -523.6     8.1, -14.3        --          0        75.5%   closure_build7.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

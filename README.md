@@ -23,16 +23,17 @@ metals M1 to M7 in colour by scripts/gds_picture.py.
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures. The slice figures are the fifth build's: routed and signed off
-with --record (stages to the tree at flow commit f1d3c6a, global and
-detailed route at a203337, ECO at bf82e66, final stage and views at
-8514cb0), RTL of commit 1ce9e61 with u_setup of 41ebcbe. The top figures
-are the sixth run's: the top from its tree stage to GDS on the fifth
-build's slice views (tree stage, global and detailed route at flow commit
-804b07d, final stage without ECO at 55ed93d), signed off with --record
-(checks of commit 91f2703). runs/closure_build6.rst records the sixth
-run, runs/closure_build5.rst the fifth build, and runs/signoff.csv holds
-sign-off's recorded figures.
+figures. Both levels are the seventh build's, made from synthesis by make
+in an empty build folder (runs/closure_build7.rst). The slice figures are
+its sign-off with --record on the final database of flow commit ac5407d
+(stages to the ECO at eeec1d5, hold mend and final stage at ac5407d; RTL
+of commit 1ce9e61 with u_setup of 41ebcbe). The top figures are the flow's
+own summaries of its final stage (tree stage at edd6af7, global route at
+b69e30e, detailed route at b69e30e, ECO and final stage at 417b0c9) and
+the project's own checks on it; the top's sign-off of this build is not
+yet in this table, and rows marked sixth run come from
+runs/closure_build6.rst. runs/signoff.csv holds sign-off's recorded
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +41,7 @@ sign-off's recorded figures.
 | Block rate, colliding | half of the above | 500 | bench +test=workload |
 | Quad latency, uncontended | at most 20 cycles | 15 on the RTL with the top's port registers; the bench with its latency check passes on the routed top netlist (gatesim 24 of 24 items, four slices as RTL) | bench; gatesim in the top's sign-off, sixth run |
 | Slice cells | about 26,000 | 34,353 logic cells, 60,699 cells with taps, tree and repair buffers | slice final stage, seventh build |
-| Top cells | about 14,000 | 16,216 logic cells, 48,298 cells after global route repair | top global route, sixth run |
+| Top cells | about 14,000 | 16,215 logic cells, 51,135 cells after the ECO | top final stage, seventh build |
 | Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.3% | slice sign-off, seventh build |
 | Slice setup at SS | 0 ps at sign-off | +11.8 ps | slice sign-off, seventh build |
 | Slice hold | 0 ps at sign-off | +4.8 ps at FF (ECO with a whole route, then one register swapped from L to R by the hold mend stage) | slice sign-off, seventh build |
@@ -49,15 +50,15 @@ sign-off's recorded figures.
 | Slice static IR drop | at most 1.0% | VDD 0.42% (2.95 mV), VSS 0.38% | slice sign-off, seventh build |
 | Slice DRC and LVS | clean | LVS pass; 8 M4.S.2 markers between two pins of the kit's SRAM abstract (134 on the SRAM alone) | slice sign-off, seventh build; scripts/sram_drc_case.sh |
 | Top routing, DRC and LVS | clean | 0 router markers; LVS pass; 346 M4.S.2 markers inside the slice instances, the slice's rule | top sign-off, sixth run |
-| Slice clk pins, top | within 20 ps of each other | 480.2 to 483.8 ps at the tree stage, 5 delay buffers ahead of the top's tree | top tree stage, sixth run |
-| Top setup at SS | 0 ps at sign-off | -40.7 ps on 8 endpoints (a long config hop into u_slice3; no ECO) | top sign-off, sixth run |
-| Top hold | 0 ps at sign-off | -18.7 ps at FF on 20 endpoints, -0.4 ps at SS on 1 (no ECO) | top sign-off, sixth run |
+| Slice clk pins, top | within 20 ps of each other | 558.1 to 577.8 ps at the tree stage (19.7 ps), 1 delay buffer ahead of the top's tree | top tree stage, seventh build |
+| Top setup at SS | 0 ps at sign-off | -33.4 ps (u_store_sequencer bin_store_data, TNS -523.6 ps), flow's own figure after the ECO | top final stage, seventh build |
+| Top hold | 0 ps at sign-off | +8.1 ps at SS; -14.3 ps at FF on 5 endpoints (g_pair[0].u_quad_station), flow's own figure after the ECO | top final stage, seventh build |
 | Top static IR drop | at most 2.0%; slice and top together at most 3% | VDD 1.34%, VSS 1.38%; with the slice's 0.42%, 1.80% | top sign-off, sixth run |
 | Flat timing, func | 0 ps | setup -142.7 ps at SS, hold -19.7 ps at SS and -18.7 ps at FF | make flat-timing, sixth run |
-| Scan flush | every chain | slice 2 of 2; top 13 of 13 at SS and at FF with SDF delays | scan-flush-slice (fifth build), scan-flush-top-sdf (sixth run) |
-| SLVT share | at most 35% per level | slice 0.8%, top 1.2% | make check-slice (fifth build), check-slvt-top (sixth run) |
-| Channel between slices | at most 12 um | 8.64 um | check-channel-top, sixth run |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN (27 passed; open drc, a tool row, and clocks), fifth build; top SIGNOFF FAIL (20 passed; failed rtl, macros and ir only on pending rows with nothing left under them, since removed; open crossings, since listed, drc, slack, clocks, electrical, levels), sixth run | slice and top sign-off |
+| Scan flush | every chain | slice 2 of 2 (seventh build); top 13 of 13 at SS and at FF with SDF delays (sixth run) | scan-flush-slice, scan-flush-top-sdf |
+| SLVT share | at most 35% per level | slice 0.7%, top 1.9% | make check-slice, check-slvt-top, seventh build |
+| Channel between slices | at most 12 um | 8.64 um | check-channel-top, seventh build |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN (27 passed; open drc, the kit SRAM's 'tool:' row), seventh build; top SIGNOFF FAIL (20 passed; open drc, slack, clocks, electrical, levels), sixth run | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
 
@@ -68,34 +69,32 @@ review table, the Murphi models, the RTL of both levels with the batch of
 changes that the sign-off reports called for, the bench with clock-ratio
 runs and tests for the top's mutants, the four-state reset check, the
 slice's clk pin at the middle of its edge, the top's clock trunk to a tap
-between the pairs (now at the layers' own width, which ended the top's
-'Rect Only' markers), the top's power grid and bumps, the hand-off views
-and power targets, and one abstract LEF for the slice's tree and routed
-views. At the slice (fifth build) setup, hold, port skew, slew and IR drop
-pass. At the top (sixth run) the routed database has 0 router markers, and
-sign-off passes equiv, rtl, structure, crossings, macros, placement, grid,
-routing, LVS, power, IR (1.34% VDD, 1.38% VSS), gatesim, mutants,
-corners, parasitics and the constraint checks; the scan flush passes all
-13 chains at SS and FF with SDF delays, and the floorplan, channel, SLVT
-and scan func checks pass.
+between the pairs, the top's power grid and bumps, the hand-off views and
+power targets, and one abstract LEF for the slice's tree and routed views.
+The seventh build made both levels from synthesis by make. Its slice
+passes every sign-off check but drc (setup +11.8 ps, hold +4.8 ps at FF,
+port skew 39.5 ps, clock-pin slew 54.0 ps, IR 0.42%), whose 8 markers are
+the 'tool:' row of the kit's SRAM abstract; its top routes clean before
+and after the ECO (0 router markers), and the floorplan, channel, SLVT and
+scan func checks pass on it.
 
 Open, each with its figure in signoff/pending:
 
-- Top timing: the ECO stage has not finished on the sixth run's route
-  (DRT-1231 twice, then the out-of-memory killer beside sign-off), so the
-  top carries setup -40.7 ps at SS, hold -18.7 ps at FF and 195 slew
-  misses at SS; flat timing reads func setup -142.7 ps at SS. The ECO now
-  routes the whole top again from the guides and must run alone.
-- Top clocks: port skew 58.1 ps at SS (u_store_sequencer's early output
-  gate; the global route stage now aligns such gates, tried on a copy of
-  the route: -14.1 to +23.5 ps) and clock-pin slew 117.9 ps at TT (wide
-  leaf nets of the top's ungated tree, and clock nets buffered by
-  repair_design).
-- Slice clock-pin slew: 77.2 ps at TT on 15 pins in the fifth build; the
-  tree stage's fix (runs/closure_build6.rst section 4) reads no pin over
-  45 ps on a build from synthesis to global route, not yet routed.
+- Top timing: after the ECO, which repairs on global-route estimates and
+  then routes the whole top again, setup reads -33.4 ps at SS and hold
+  -14.3 ps at FF on 5 endpoints (flow's figures); a mend on the routed
+  database, as the slice now has, is not yet written for the top. Flat
+  timing of the seventh build has not been recorded.
+- Top clocks: port skew 58.1 ps at SS and clock-pin slew 117.9 ps at TT in
+  the sixth run's sign-off; the seventh build's tree stage split the wide
+  leaf nets (3 pins over 45 ps at SS with the placement estimate, from
+  162) and its global route aligned early gated subtrees (-14.7 to +55.0
+  ps at SS); the top's sign-off of this build is not recorded yet.
 - DRC: M4.S.2 between two pins of the kit's SRAM abstract (a 'tool:' row,
-  tried again under signoff 1.6d); the top's count follows the slice's.
+  the same 8 markers in the seventh build); the top's count follows the
+  slice's.
+- Slice port skew against the project's own 30 ps: +38.7 ps (sign-off's
+  50 ps passes).
 - Bus plan layers (15 items), and mutant survivor 18 (and 91 and 108 of
   the seed-1 draw), argued in runs/verification.rst section 8, not proved.
 
