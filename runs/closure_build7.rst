@@ -189,14 +189,25 @@ check-scan-func          pass
 =======================  ======  ==========================================================
 
 The top's sign-off (``signoff run signoff/zrop_top.toml --record -j 4 --out
-build/signoff/zrop_top``), the top's scan flush without and with SDF and
-make flat-timing were running when this record was written; their results
-are not in it.
+build/signoff/zrop_top``, about 80 minutes beside the checks above): SIGNOFF
+FAIL, 24 passed. clocks failed only on its pending row, with nothing left
+under it (port skew 46.7 ps against 50, clock-pin slew 53.9 ps against 60:
+sections 3 and 4 closed both), and the row is removed. Open: slack (setup
+-34.3 ps at SS on 37 endpoints from bin_store_ready into u_store_sequencer
+bin_store_data; hold -14.3 ps at FF on 5 endpoints of g_pair[0].u_quad_station
+and -3.5 ps at TT on 2), electrical (slew over 0.32 ns on 71 pins at SS,
+worst g_pair[0].u_store_request_station 0.3755 ns, and 23 at FF in
+u_plane_buffer, 195 in the sixth run), drc (394 M4.S.2 inside the slices,
+the slice's tool row) and levels (the slice is OPEN). IR VDD 1.16%, VSS
+1.25%; power 253.5 mW; LVS, gatesim, mutants, routing, equiv, crossings and
+the constraint checks pass. make scan-flush-top passed all 13 chains
+without delays; make scan-flush-top-sdf and make flat-timing were still
+running when this record was written, so their results are not in it.
 
 7 What was not run
 ==================
 
 * A hold mend and a setup repair on the top's routed database (section 5).
-* The top's sign-off and flat timing of this build had not finished at the
-  time of writing (section 6).
+* Flat timing and the scan flush with SDF on this build had not finished at
+  the time of writing (section 6).
 * make signoff as one command; its steps ran one by one as above.
