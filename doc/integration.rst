@@ -410,19 +410,40 @@ u_slice2    -91.2       57.0        144.2       15.9
 u_slice3    -72.6       29.8        131.4       14.3
 ==========  ==========  ==========  ==========  ==========
 
-The input misses come from the edge at the slice pin. The slice's views
-give each input's setup and hold as scalars, written without a driving
-cell, so they hold for a sharp edge only, and the views set no slew limit
-on the inputs. A long hop that ends at a slice pin with a slow edge then
-costs more inside the slice than the view says: the worst path above,
-from g_pair[1].u_config_station into u_slice2 cfg_clear, reads -2.6 ps
-against the view and -91.2 ps flat, with 204 ps of slew at the pin and
-two hold buffers (BUFx2_R) behind it. The top's mend stage holds every
-slice input to 250 ps (before it, the seventh build's top had up to
-1.9 ns at the scan inputs and 0.95 ns at slice_id), which is not yet
-tight enough. An integrator who places the slice should keep its input
-edges sharp, and the next views are to carry a stated input edge and the
-same figure as a limit.
+The input misses had two causes, both in the slice's views as then
+written, and a third in the top's clock:
+
+- Derates. write_timing_model gives each input's setup and hold as a scalar
+  timed without the SDC's timing derates (5% early and late), and the top
+  cannot add them back, since a timing check takes no cell derate. On the
+  seventh build's slice at SS, cfg_clear (fall) had a setup value of 145.8
+  ps in the view and 188.2 ps with the derates; the views' inputs were 23
+  to 74 ps optimistic at SS.
+- Input edge. The scalars were timed for a sharp edge, and the views set no
+  slew limit on the inputs. The worst path above, from
+  g_pair[1].u_config_station into u_slice2 cfg_clear, had 204 ps of slew at
+  the pin, which costs 49.8 ps inside the slice against a sharp edge.
+- Slice clock. The routed trunk reached the slice clk pins 29 to 65 ps
+  (late arrival at SS) before the tree stage's target (the top's median
+  register latency less the slice's insertion delay), which its estimate
+  had met; every path into a slice lost that much.
+
+The views are now written with both fixed (flow/abstract.tcl): after
+write_timing_model, every input's setup and hold value is timed again with
+the derates, from the input at the clock edge with no clock uncertainty
+(the top adds its own), setup with an input transition of 100 ps
+(SLICE_VIEW_INPUT_SLEW in flow/slice.mk) and hold with a sharp edge, and
+every input except clk carries max_transition 100 ps. With these views the
+top's timing of the seventh build's final database reads -76.5 ps at SS on
+u_slice2 cfg_clear, against -91.2 ps flat with that pin's 204 ps edge and
+-2.6 ps against the earlier views. The budget of this section is therefore
+a contract of three terms: 350 ps of input delay, at most 100 ps of
+transition at every slice input, and the slice clk pin within about 12 ps
+of the top's median register latency less the insertion delay of the
+view's clock tree paths. The top's mend stage pads the slice clk pins to
+that target on the extracted clock. An integrator who places the slice
+holds the same three terms; the views' max_transition makes any
+repair_design see the second.
 
 11 AHB-Lite
 ===========

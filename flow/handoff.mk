@@ -15,6 +15,10 @@ HANDOFF_SLICE_LIB_FF := $(TOP_SLICE_LIB_FAST)
 HANDOFF_ROLE_SS := slow
 HANDOFF_ROLE_TT := typical
 HANDOFF_ROLE_FF := fast
+# Input edge of the top's own Liberty views: the setup values assume it and
+# every input carries it as max_transition (flow/abstract.tcl), as the
+# slice's views do
+HANDOFF_TOP_INPUT_SLEW := 100
 
 HANDOFF_SLICE_FINAL := $(foreach file,6_final.odb 6_final.gds 6_final.v 6_final.pg.v \
   $(foreach corner,$(CORNERS),6_final_$(corner).spef),$(SLICE_BUILD)/$(file))
@@ -89,7 +93,7 @@ handoff-views: $(HANDOFF_SLICE_VIEW_FILES)
 	      SRAM_LIBS="$(TOP_REGFILE_LIB) $(HANDOFF_SLICE_LIB_$(corner))" \
 	      INPUT_DB=$(TOP_BUILD)/6_final.odb VIEW_SPEF=$(TOP_BUILD)/6_final_$(corner).spef \
 	      VIEWS_DIR=$(HANDOFF_DIR)/$(TOP) VIEW_ROLE=$(HANDOFF_ROLE_$(corner)) CORNER=$(corner) \
-	      VIEW_CLOCK_TREE=0 WRITE_LEF=0 $(HANDOFF_RUN) flow/abstract.tcl || exit 1;)
+	      VIEW_CLOCK_TREE=0 VIEW_INPUT_SLEW=$(HANDOFF_TOP_INPUT_SLEW) WRITE_LEF=0 $(HANDOFF_RUN) flow/abstract.tcl || exit 1;)
 
 	@echo "[handoff] $(TOP): LEF and SDC; $(SLICE) SDC"
 	@$(call handoff_sdc,$(TOP),$(TOP_BUILD),$(TOP_BASE_ENV) SRAM_LEFS="$(TOP_REGFILE_LEF) $(TOP_SLICE_LEF)" SRAM_LIBS="$(TOP_REGFILE_LIB) $(TOP_SLICE_LIB)")

@@ -280,7 +280,11 @@ $(SLICE_CTS_VIEWS)/$(SLICE).lef $(foreach role,slow fast typical,$(SLICE_CTS_VIE
 	@$(MAKE) --no-print-directory slice-views-cts
 
 # slice_views DIR DATABASE ROUTED [CLOCK_TREE]: one session for each role,
-# the LEF with the slow view
+# the LEF with the slow view. SLICE_VIEW_INPUT_SLEW (ps) is the input edge
+# that the views' setup values assume and the max_transition of every slice
+# input (flow/abstract.tcl, doc/integration.rst).
+SLICE_VIEW_INPUT_SLEW := 100
+
 define slice_views
 for entry in $(SLICE_VIEW_ROLES); do \
   role=$${entry%%:*}; corner=$${entry##*:}; \
@@ -289,6 +293,7 @@ for entry in $(SLICE_VIEW_ROLES); do \
     flow/abstract.tcl $(COMMON_TCL) $(SLICE_SDC_FUNC) $(2) -- \
     env $(SLICE_ENV) STAGE=views_$$(basename $(1))_$$role INPUT_DB=$(2) $$spef \
       VIEWS_DIR=$(1) VIEW_ROLE=$$role CORNER=$$corner VIEW_CLOCK_TREE=$(if $(4),$(4),0) \
+      VIEW_INPUT_SLEW=$(SLICE_VIEW_INPUT_SLEW) \
       WRITE_LEF=$$([ $$role = slow ] && echo 1 || echo 0) \
       $(OPENROAD_RUN) flow/abstract.tcl || exit 1; \
 done

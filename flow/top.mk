@@ -288,39 +288,35 @@ top-bumps: top-pdn
 top-slice-gds:
 	@[ -f $(TOP_SLICE_GDS) ] || $(MAKE) --no-print-directory slice-final
 
-# Mend on the routed database (flow/top_mend.tcl); writes 7_mend.odb. Its
-# session reads the slice views from copies in which every slice input has
-# TOP_MEND_SLICE_PIN_SLEW (ps) as its slew limit: the views give a slice
-# input's setup and hold as scalars, valid only for a sharp edge, and the
-# seventh build's top left up to 1.9 ns of slew on slice pins.
+# Mend on the routed database (flow/top_mend.tcl); writes 7_mend.odb. The
+# slice views carry each input's max_transition (SLICE_VIEW_INPUT_SLEW,
+# flow/abstract.tcl), so repair_design holds the slice pins to the edge
+# that the views' setup values assume. The slice clk pins are padded to the
+# tree stage's target on the extracted clock (MEND_SLICE_CLOCK_PADS): on the
+# seventh build the routed trunk reached them 29 to 65 ps before the target
+# that the tree stage's estimate had met.
 TOP_MEND                 ?= 1
-TOP_MEND_VIEWS           := $(TOP_BUILD)/mend_views
-TOP_MEND_SLICE_PIN_SLEW  := 250
 TOP_MEND_SETUP_MARGIN    := 5
 TOP_MEND_HOLD_TARGET     := 3
 TOP_MEND_SLEW_TARGET     := 310
-TOP_MEND_SLEW_MARGIN     := 5
+TOP_MEND_SLEW_MARGIN     := 25
 TOP_MEND_SWAP_SETUP_SLACK := 30
 TOP_MEND_HOLD_BUFFER     := BUFx2_ASAP7_75t_R
 TOP_MEND_MAX_UTILIZATION := 90
 TOP_MEND_NEIGHBOUR_DISTANCE := 0.5
 TOP_MEND_WHOLE_ROUTE     := 1
+TOP_MEND_SLICE_CLOCK_PADS := 16
 TOP_MEND_CORNER_ENV := TIMING_CORNERS="SS TT FF" \
-  SRAM_LIBS_SS="$(TOP_REGFILE_LIB) $(TOP_MEND_VIEWS)/$(SLICE)_slow.lib" \
-  SRAM_LIBS_TT="$(TOP_REGFILE_LIB) $(TOP_MEND_VIEWS)/$(SLICE)_typical.lib" \
-  SRAM_LIBS_FF="$(TOP_REGFILE_LIB) $(TOP_MEND_VIEWS)/$(SLICE)_fast.lib" \
+  SRAM_LIBS_SS="$(TOP_REGFILE_LIB) $(TOP_SLICE_LIB)" \
+  SRAM_LIBS_TT="$(TOP_REGFILE_LIB) $(TOP_SLICE_LIB_TYPICAL)" \
+  SRAM_LIBS_FF="$(TOP_REGFILE_LIB) $(TOP_SLICE_LIB_FAST)" \
   TOP_REGION_FILL=$(TOP_REGION_FILL) TOP_MACRO_HALO="$(TOP_MACRO_HALO)"
 
 top-mend: top-eco
 	@$(STAGE) 7_mend $(TOP_BUILD) $(TOP_BUILD)/7_mend.odb \
 	  flow/top_mend.tcl flow/top_common.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_LIB_TYPICAL) \
 	  $(TOP_SDC_FUNC) $(TOP_BUILD)/6_eco.odb -- \
-	  bash -c 'mkdir -p $(TOP_MEND_VIEWS) && \
-	  for view in $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_TYPICAL) $(TOP_SLICE_LIB_FAST); do \
-	    sed "s/^\( *\)direction : input;/&\n\1max_transition : $(TOP_MEND_SLICE_PIN_SLEW);/" $$view \
-	      > $(TOP_MEND_VIEWS)/$$(basename $$view) || exit 1; \
-	    grep -q "max_transition : $(TOP_MEND_SLICE_PIN_SLEW);" $(TOP_MEND_VIEWS)/$$(basename $$view) || exit 1; done && \
-	  for part in 0 1; do \
+	  bash -c 'for part in 0 1; do \
 	    if [ $$part = 0 ] && [ "$${MEND_FROM_ROUTED:-0}" = 1 ]; then continue; fi; \
 	  env $(TOP_ENV) $(TOP_MEND_CORNER_ENV) STAGE=7_mend MEND_FROM_ROUTED=$$part \
 	    INPUT_DB=$(TOP_BUILD)/6_eco.odb INPUT_SPEF=$(TOP_BUILD)/6_eco.spef \
@@ -329,6 +325,7 @@ top-mend: top-eco
 	    MEND_SLEW_TARGET=$(TOP_MEND_SLEW_TARGET) MEND_SLEW_MARGIN=$(TOP_MEND_SLEW_MARGIN) \
 	    MEND_SWAP_SETUP_SLACK=$(TOP_MEND_SWAP_SETUP_SLACK) MEND_HOLD_BUFFER=$(TOP_MEND_HOLD_BUFFER) \
 	    MEND_MAX_UTILIZATION=$(TOP_MEND_MAX_UTILIZATION) MEND_NEIGHBOUR_DISTANCE=$(TOP_MEND_NEIGHBOUR_DISTANCE) MEND_WHOLE_ROUTE=$(TOP_MEND_WHOLE_ROUTE) \
+	    MEND_SLICE_CLOCK_PADS=$(TOP_MEND_SLICE_CLOCK_PADS) TOP_CTS_SLICE_BUFFER=$(TOP_CTS_SLICE_BUFFER) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
 	    TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) THREADS=$(TOP_ROUTE_THREADS) \
 	    $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/top_mend.tcl || exit 1; done'
 
@@ -338,6 +335,7 @@ TOP_SKEW              ?= 1
 TOP_SKEW_SETUP_MARGIN := 0
 TOP_SKEW_HOLD_TARGET  := 3
 TOP_SKEW_CLOCK_SLEW   := 55
+TOP_SKEW_PORT_SPREAD  := 35
 
 top-skew: top-mend
 	@$(STAGE) 7_skew $(TOP_BUILD) $(TOP_BUILD)/7_skew.odb \
@@ -346,7 +344,7 @@ top-skew: top-mend
 	  env $(TOP_ENV) $(TOP_MEND_CORNER_ENV) STAGE=7_skew \
 	    INPUT_DB=$(TOP_BUILD)/7_mend.odb INPUT_SPEF=$(TOP_BUILD)/7_mend.spef OUTPUT_DB=$(TOP_BUILD)/7_skew.odb \
 	    SKEW_SETUP_MARGIN=$(TOP_SKEW_SETUP_MARGIN) SKEW_HOLD_TARGET=$(TOP_SKEW_HOLD_TARGET) \
-	    SKEW_CLOCK_SLEW=$(TOP_SKEW_CLOCK_SLEW) \
+	    SKEW_CLOCK_SLEW=$(TOP_SKEW_CLOCK_SLEW) SKEW_PORT_SPREAD=$(TOP_SKEW_PORT_SPREAD) \
 	    $(TOP_OPENROAD_RUN) flow/top_skew.tcl
 
 # The plane buffer SRAM layout is streamed from the kit's LEF at run time

@@ -10,14 +10,21 @@
 # g_pair[0].u_quad_station data_out) and 71 pins over the slew limit at SS;
 # this stage's own timing of the same database read -33.4 ps and -14.3 ps.
 # Its flat timing read -126.9 ps at SS into u_slice2: the long station hops
-# end at slice pins with up to 1.9 ns of slew, which the slice's views do not
-# limit and whose setup and hold they give as scalars, so neither the top's
-# repair nor its sign-off saw them. This stage reads the views from run-time
-# copies in which every slice input has MEND_SLICE_PIN_SLEW as its limit
-# (make top-mend writes them).
+# end at slice pins with up to 1.9 ns of slew, which the slice's views then
+# did not limit and whose setup and hold they give as scalars, so neither
+# the top's repair nor its sign-off saw them. The views now carry each
+# input's max_transition and setup values timed at that edge
+# (flow/abstract.tcl).
 #
 # Edits that need new wires, judged on the extracted wires of the ECO's
 # route (kept for every net that the mend leaves alone):
+#   0. slice clock pads: each slice clk pin that the extracted clock reaches
+#      more than 12 ps before the tree stage's target (the top's median
+#      register latency less the slice's insertion delay, flow/top_cts.tcl)
+#      gets pad buffers ahead of it, at most MEND_SLICE_CLOCK_PADS; on the
+#      seventh build's ECO route the extracted clock (late, SS) reached the
+#      pins at 507.1 to 542.8 ps against a target of 572.1 ps, 29 to 65 ps
+#      early, which every path from a station into a slice lost;
 #   1. repair_design: repeaters on the hops over the slew limits, slice pins
 #      included;
 #   2. repair_timing at SS: sizing and flavours on the failing paths, without
@@ -331,6 +338,53 @@ proc slew_flavour_pass {title} {
   report_summary "$title: $swaps drivers to a faster flavour, $left drivers left"
 }
 
+# Slice clock pins (step 0)
+proc clock_tree_path {lib_file} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set paths {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)"
+    if {![regexp $pattern $text -> value]} {
+      error "$lib_file has no ${kind}_clock_tree_path on its clock pin"
+    }
+    lappend paths $value
+  }
+  return $paths
+}
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set latency [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $latency] ? $latency : 0.0}]
+}
+# The slice clk pins' target: the top's median register latency (late, at
+# the first timing corner) less the mean of the view's clock tree paths
+proc slice_clock_target {} {
+  lassign [clock_tree_path $::env(TOP_SLICE_LIB)] path_min path_max
+  set insertion [expr {($path_min + $path_max) / 2.0}]
+  set latencies {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend latencies [get_property $pin arrival_max_rise]
+    }
+  }
+  set latencies [lsort -real $latencies]
+  set median [lindex $latencies [expr {[llength $latencies] / 2}]]
+  return [list [expr {$median - $insertion}] $median $insertion]
+}
+
+proc slice_clock_report {title} {
+  lassign [slice_clock_target] slice_target median insertion
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SLICE)} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    report_summary [format "%s: %s/clk at %.1f ps, target %.1f ps (median %.1f, insertion %.1f)" \
+      $title [$inst getName] [pin_arrival $iterm] $slice_target $median $insertion]
+  }
+}
+
 # ============================================================================
 # Edits that need new wires
 # ============================================================================
@@ -338,6 +392,43 @@ if {!$resume} {
 # The global router follows every change from here on (without it,
 # swapMaster stopped the session in the router's callback)
 global_route -start_incremental
+
+# 0. Slice clock pins to the tree stage's target. The pads' nets have no
+# extracted parasitics until the route, so a pad is timed on its pins'
+# loads; the pads stand at the pin and their nets are short.
+if {$::env(MEND_SLICE_CLOCK_PADS) > 0} {
+  lassign [slice_clock_target] slice_target median insertion
+  set pad_master [[ord::get_db] findMaster $::env(TOP_CTS_SLICE_BUFFER)]
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SLICE)} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set name [$inst getName]
+    set start [pin_arrival $iterm]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set pads 0
+    while {[pin_arrival $iterm] < $slice_target - 12.0 && $pads < $::env(MEND_SLICE_CLOCK_PADS)} {
+      incr pads
+      set next_net [odb::dbNet_create $block mend_${name}_pad_${pads}_clk]
+      $next_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $pad_master mend_${name}_pad_${pads}_clkbuf]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next_net
+      $iterm disconnect
+      $iterm connect $next_net
+      set net $next_net
+      incr padded
+    }
+    report_summary [format "mend slice clock: %s/clk %.1f to %.1f ps with %d pads, target %.1f ps (median %.1f, insertion %.1f)" \
+      $name $start [pin_arrival $iterm] $pads $slice_target $median $insertion]
+  }
+  report_summary "mend slice clock: $padded pads"
+  corner_timing_summary "mend slice clock"
+}
 
 # 1. Repeaters on the long hops, slice pins included
 set count [llength [$block getInsts]]
@@ -622,6 +713,7 @@ unset_case_analysis [get_ports scan_en]
 hold_summary "mend routed"
 set_case_analysis 0 [get_ports scan_en]
 corner_timing_summary "mend routed"
+slice_clock_report "mend routed slice clock"
 
 # 4. Setup, 5. slew, 6. hold
 setup_flavour_pass "mend routed setup flavour"

@@ -14,7 +14,8 @@
 # the total negative setup slack at SS improves and its worst slack does not
 # fall, the worst hold slack of every loaded
 # corner stays at SKEW_HOLD_TARGET or over (or where it was, if lower), and
-# no clock pin of the gate's registers goes over SKEW_CLOCK_SLEW.
+# no clock pin of the gate's registers goes over SKEW_CLOCK_SLEW. A second
+# pass trims the port registers' clock spread (below).
 
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -160,6 +161,153 @@ dict for {gate_name gate} $gates {
   }
 }
 report_summary "skew: $kept clock gates' buffers to a slower flavour"
+
+# ----------------------------------------------------------------------------
+# Port registers' clock spread
+# ----------------------------------------------------------------------------
+# Sign-off holds every register on a port path within 50 ps of their mean
+# clock latency at every corner. The seventh build's mended top had two
+# u_store_sequencer registers 53.0 ps over the mean at SS, which this
+# stage's own timing on the flow's extraction read as 44.1 ps; hence a
+# target (SKEW_PORT_SPREAD) well under 50 ps. A register over
+# SKEW_PORT_SPREAD from the mean has its clock driver (the leaf buffer, else
+# the clock gate) take the next faster flavour where it is late and the
+# next slower where it is early; the swap stays only where the worst
+# deviation over the port registers falls, setup at SS does not fall below
+# its start (or 0), the worst hold slack stays at SKEW_HOLD_TARGET or over
+# (or where it was, if lower), and the driver's clock pins stay within
+# SKEW_CLOCK_SLEW.
+proc next_faster {master_name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master_name]} {
+      set master [[ord::get_db] findMaster [string range $master_name 0 end-[string length $from]]$to]
+      return [expr {$master eq "NULL" ? "" : $master}]
+    }
+  }
+  return ""
+}
+
+# Clock pins of the clk registers on a port path (scan_en left out)
+proc port_register_pins {} {
+  set clocked [dict create]
+  foreach cell [all_registers -clock [get_clocks clk] -cells] {
+    dict set clocked [get_full_name $cell] 1
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set pins [dict create]
+  foreach cell [concat \
+      [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+    if {![dict exists $clocked [get_full_name $cell]]} continue
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set pins [get_full_name $cell]/CLK 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# {worst deviation, name, deviation by pin} over the port registers at one
+# corner
+proc port_spread {pins corner_name} {
+  set latencies [dict create]
+  foreach name $pins {
+    set pin [get_pins $name]
+    dict set latencies $name [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set worst 0
+  set worst_name ""
+  set deviations [dict create]
+  dict for {name latency} $latencies {
+    set deviation [expr {$latency - $mean}]
+    dict set deviations $name $deviation
+    if {abs($deviation) > abs($worst)} {
+      set worst $deviation
+      set worst_name $name
+    }
+  }
+  return [list $worst $worst_name $deviations]
+}
+
+proc clock_driver {pin_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
+proc driver_clock_pins {driver} {
+  set pins {}
+  set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+set port_pins [port_register_pins]
+set corner_name [lindex $::env(TIMING_CORNERS) 0]
+lassign [port_spread $port_pins $corner_name] worst_start worst_name deviations
+report_summary [format "skew ports: %d port registers, worst %.1f ps from the mean at %s (%s)" \
+  [llength $port_pins] $worst_start $corner_name $worst_name]
+set trimmed 0
+set tried [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  lassign [port_spread $port_pins $corner_name] worst worst_name deviations
+  set changed 0
+  dict for {name deviation} $deviations {
+    if {abs($deviation) <= $::env(SKEW_PORT_SPREAD)} continue
+    set driver [clock_driver $name]
+    if {$driver eq "" || [dict exists $tried [$driver getName]]} continue
+    dict set tried [$driver getName] 1
+    set master [$driver getMaster]
+    set other [expr {$deviation > 0 ? [next_faster [$master getName]] : [next_slower [$master getName]]}]
+    if {$other eq ""} continue
+    set setup_before [sta::worst_slack -corner $corner_name -max]
+    set hold_before [worst_hold]
+    $driver swapMaster $other
+    lassign [port_spread $port_pins $corner_name] worst_after
+    set setup_after [sta::worst_slack -corner $corner_name -max]
+    set hold_after [worst_hold]
+    set slew [worst_clock_slew [driver_clock_pins $driver]]
+    if {abs($worst_after) < abs($worst) && $setup_after >= min($setup_before, 0.0)
+        && $hold_after >= min($hold_before, $::env(SKEW_HOLD_TARGET)) && $slew <= $::env(SKEW_CLOCK_SLEW)} {
+      report_summary [format "skew ports: %s %s to %s for %s (%.1f ps), worst %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        [$driver getName] [$master getName] [$other getName] $name $deviation $worst $worst_after \
+        $setup_before $setup_after $hold_before $hold_after]
+      set worst $worst_after
+      incr trimmed
+      incr changed
+    } else {
+      $driver swapMaster $master
+    }
+  }
+  if {$changed == 0} break
+}
+lassign [port_spread $port_pins $corner_name] worst_end worst_name
+report_summary [format "skew ports: %d clock drivers swapped, worst %.1f to %.1f ps from the mean at %s (%s)" \
+  $trimmed $worst_start $worst_end $corner_name $worst_name]
 
 unset_case_analysis [get_ports scan_en]
 hold_summary "skew"
