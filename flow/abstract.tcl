@@ -57,7 +57,10 @@ report_summary "timing model: $views/$view_name.lib"
 # an input transition of VIEW_INPUT_SLEW (ps) and hold with a sharp edge, the
 # worst of each for a scalar. Every input except the clock gets
 # VIEW_INPUT_SLEW as its max_transition, so that the top holds its slice
-# pins to the edge that the setup values assume.
+# pins to the edge that the setup values assume. An input's worst slack
+# covers every check from it: at the top, rst_n and hresetn also meet the
+# recovery checks of their synchronisers' first stages, which the model
+# left out (rst_n setup -803.1 ps in the model, +114.3 ps here).
 set input_slew $::env(VIEW_INPUT_SLEW)
 
 # The clock of each input's constraints, from the model's related_pin

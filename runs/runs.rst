@@ -54,9 +54,9 @@ seventh slice build, sign-off   slice  final, sign-off   11.8      0.0        14
 seventh top build, GR           top    global route      -18.7     -467.8     -120.0, -86.4     0           --       75.5%   closure_build7.rst
 seventh top build, route        top    detailed route    -72.9     -595.7     -113.7, -85.2     0           0        75.5%   closure_build7.rst
 seventh top build, ECO          top    ECO, final        -33.4     -523.6     8.1, -14.3        --          0        75.5%   closure_build7.rst
-top mend, changed nets only    top    stopped in DR     --        --         --                --          886      75.5%   top_mend.rst
-top mend, whole route          top    mend, final       -7.8      -38.7      31.6, 3.5         --          0        75.5%   top_mend.rst
-top skew stage                 top    skew              -2.6      -2.6       30.5, 3.5         --          0        75.5%   top_mend.rst
+top mend, changed nets only     top    stopped in DR     --        --         --                --          886      75.5%   top_mend.rst
+top mend, whole route           top    mend, final       -7.8      -38.7      31.6, 3.5         --          0        75.5%   top_mend.rst
+top skew stage                  top    skew              -2.6      -2.6       30.5, 3.5         --          0        75.5%   top_mend.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first
