@@ -124,4 +124,85 @@ target of 45 ps it changed nothing, so the stage runs with 35 ps.
 4 The eighth build
 ==================
 
-(to follow)
+make top-final from synthesis (flow commit 6acbdcd; abstract.tcl's
+comment of 80150fa leaves the views unchanged) on the seventh build's
+slice with the new views. Figures of each stage's own timing, SS setup and
+worst hold over SS and FF, in ps; the stamps' times:
+
+=====================  =========  =========  ===============  =========  ======
+Stage                  SS WNS     SS TNS     Hold SS, FF      Markers    Time
+=====================  =========  =========  ===============  =========  ======
+tree, repaired         -26.3      -2,844.8   -105.8, -110.9   --         325 s
+global route,          -25.8      -217.9     -87.9, -71.2     --         1043 s
+repaired
+detailed route         -73.4      -1,374.6   -65.0, -82.4     0          2628 s
+ECO (whole route)      -86.5      -944.4     -0.4, -2.1       0          2976 s
+mend, before route     -45.7      -413.4     +19.0, +4.5      --         --
+mend, routed           -56.6      -652.9     +2.3, -15.4      0          3472 s
+mend, final            -56.7      -576.1     +3.9, -10.5      --         (both
+                                                                         parts)
+skew                   -56.7      -229.4     +3.9, -10.5      --         121 s
+=====================  =========  =========  ===============  =========  ======
+
+The tree stage put the slice clk pins at 507.3 to 511.1 ps against a
+target of 496.9 ps (median register latency 877.7 ps); the ECO's route
+left them at 445.9 to 459.3 ps (late, SS) against 502.7 ps, and the mend
+added 2 pads to each (8 in all), after which the routed pins read 494.5
+to 504.8 ps against 499.1 ps, within 6 ps of the target and of each other.
+repair_design in the mend added 974 cells (slice inputs held to 100 ps),
+the hold passes 4 buffers and 8 flavour swaps. The final database has
+54,594 cells (16,208 logic), utilisation 75.7%, SLVT 2.3%.
+
+4.1 Flat timing
+---------------
+
+make flat-timing on the final databases (the seventh build's slice
+netlist and SPEF in each of the four instances):
+
+============  =========  ========  ==================================
+Mode, corner  Setup      Hold      Worst path
+============  =========  ========  ==================================
+func SS       -56.7      +3.9      u_reset core_rst_n_q into
+                                   u_mask_return g_slice[2] mask gate
+                                   ENA (top-internal)
+func FF       +114.6     +3.5
+shift SS      +820.7     +36.4
+shift FF      +909.0     +4.8
+============  =========  ========  ==================================
+
+Every slice port path passes at SS and FF (setup into the slices +4.6 to
++61.2 ps, was -91.2 ps; out setup +24.2 to +297.5 ps; hold in +109.3 to
++208.3 ps, out +62.6 to +106.7 ps). The flat worst equals the top's own
+-56.7 ps on the same top-internal path. Against the views the top reads
+-26.1 ps at u_slice3 quad_valid where flat timing reads +4.6 ps: the
+view's setup assumes the 100 ps edge allowed at the pin, and the routed
+pin has 11.9 ps.
+
+4.2 What misses, and why
+------------------------
+
+- Setup, -56.7 ps at SS on four endpoints: u_reset core_rst_n_q (the core
+  reset synchroniser's output, clocked at 872.7 ps) reaches the enables of
+  the four u_mask_return mask gates through 837 ps of buffered wire, all
+  SL already (eight hops of 87 to 160 ps); the gates' clock pins arrive at
+  719.4 ps early (795.6 ps late), about 80 ps before the median register.
+  The whole route of the mend made the reset's hops longer than the
+  estimate before it; the mend's routed edits change flavours only.
+- Setup, -26.1 ps at u_slice2 and u_slice3 quad_valid against the views:
+  the far pair's quad station drives both slices through 190 ps of wire;
+  flat timing reads +4.6 ps (section 4.1).
+- Hold at FF, -10.5 ps on two scan shift paths (u_store_sequencer
+  g_entry[0].stored[7] SI, u_input block_y[3] SI) after the mend's whole
+  route; the routed hold pass changes flavours only and found no cell
+  with setup slack to spare on them.
+- Port registers: the skew stage's own timing reads u_mask_return
+  blend_valid[3] 60.4 ps before the mean at SS: the mask gates' registers
+  are early, as their gates are; the pass found no slower flavour for the
+  gate (ICGx1 R).
+
+The mask return's gated branch is the common cause of the first and the
+last: its gates and registers are clocked 60 to 80 ps early. The next
+build's fix belongs in the tree stage (the gated branch of u_mask_return
+balanced to the median), and the reset's enable path needs repeaters that
+hold through the whole route (a buffering repair before the mend's route,
+or a reset copy near the mask return).
