@@ -398,20 +398,22 @@ derivation. The flat timing below shows how each instance fares.
 ``make flat-timing`` times both final netlists flat with their SPEF and
 prints the worst path through each instance's inputs and outputs. The
 following table gives its figures in func, setup at SS and hold at FF, in
-ps, for the seventh build's slice and its top after the mend stage
-(runs/top_mend.rst section 6).
+ps, for the seventh build's slice and the eighth build's top, whose slice
+views carry the derates and the input edge described below
+(runs/top_build8.rst section 4.1); the seventh build's top read -10.0 to
+-91.2 ps of input setup (runs/top_mend.rst section 6).
 
 ==========  ==========  ==========  ==========  ==========
 Instance    In setup    In hold     Out setup   Out hold
 ==========  ==========  ==========  ==========  ==========
-u_slice0    -28.6       22.8        311.6       11.5
-u_slice1    -10.0       17.3        253.7       36.5
-u_slice2    -91.2       57.0        144.2       15.9
-u_slice3    -72.6       29.8        131.4       14.3
+u_slice0    61.2        20.7        297.5       21.5
+u_slice1    56.9        21.3        238.2       52.4
+u_slice2    4.7         74.3        103.8       31.6
+u_slice3    4.6         82.4        24.2        28.0
 ==========  ==========  ==========  ==========  ==========
 
-The input misses had two causes, both in the slice's views as then
-written, and a third in the top's clock:
+The seventh build's input misses had two causes, both in the slice's
+views as then written, and a third in the top's clock:
 
 - Derates. write_timing_model gives each input's setup and hold as a scalar
   timed without the SDC's timing derates (5% early and late), and the top

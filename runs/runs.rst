@@ -57,6 +57,11 @@ seventh top build, ECO          top    ECO, final        -33.4     -523.6     8.
 top mend, changed nets only     top    stopped in DR     --        --         --                --          886      75.5%   top_mend.rst
 top mend, whole route           top    mend, final       -7.8      -38.7      31.6, 3.5         --          0        75.5%   top_mend.rst
 top skew stage                  top    skew              -2.6      -2.6       30.5, 3.5         --          0        75.5%   top_mend.rst
+eighth top build, GR            top    global route      -25.8     -217.9     -87.9, -71.2      0           --       75.7%   top_build8.rst
+eighth top build, route         top    detailed route    -73.4     -1374.6    -65.0, -82.4      0           0        --      top_build8.rst
+eighth top build, ECO           top    ECO               -86.5     -944.4     -0.4, -2.1        --          0        75.7%   top_build8.rst
+eighth top build, mend          top    mend              -56.7     -576.1     3.9, -10.5        --          0        75.7%   top_build8.rst
+eighth top build, sign-off      top    final, sign-off   -56.7     -229.4     3.9, -10.5        --          0        75.7%   top_build8.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

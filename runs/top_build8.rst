@@ -206,3 +206,71 @@ build's fix belongs in the tree stage (the gated branch of u_mask_return
 balanced to the median), and the reset's enable path needs repeaters that
 hold through the whole route (a buffering repair before the mend's route,
 or a reset copy near the mask return).
+
+5 Sign-off
+==========
+
+``signoff run signoff/zrop_top.toml --record -j 4 --out
+build/signoff/zrop_top`` on the eighth build's final database (signoff
+1.6d, 5,057 s): SIGNOFF FAIL, 24 passed; failed clocks; open drc, slack,
+electrical and levels. runs/signoff.csv holds the recorded figures.
+
+=============  ======  ==========================================================
+Check          Result  Figure
+=============  ======  ==========================================================
+slack          open    setup -56.7 ps at SS on 8 of 16,045 endpoints (u_reset
+                       core_rst_n_q into u_mask_return g_slice[2] mask gate ENA);
+                       hold -10.5 ps at FF, -3.4 ps at TT on u_store_sequencer
+                       g_entry[0].stored[7] SI, +3.9 ps at SS; shift setup +95.3 ps
+clocks         fail    port skew 57.6 ps at SS on 18 of 746 (u_load_router
+                       in_data[2] late), 61.8 ps at TT and 63.6 ps at FF on 1
+                       (u_mask_return blend_valid[2]); clock-pin slew 44.1 ps at TT
+electrical     open    8 pins at SS: slice_id of the four slices 0.29 to 1.24 ns
+                       against the views' 0.1 ns; _0954_/A 0.358 ns
+drc            open    294 M4.S.2 inside the slice instances (the slice's rule),
+                       384 of 1,920 windows
+ir             pass    VDD 1.35% (9.44 mV), VSS 1.25% (8.76 mV)
+routing, lvs   pass    0 router markers
+power          pass    253.6 mW
+gatesim        pass    24 of 24; quad latency 15 cycles
+levels         open    the slice's own sign-off is OPEN (drc)
+=============  ======  ==========================================================
+
+Against the seventh build's mended top (runs/top_mend.rst section 8):
+the slice-port misses are gone from both the top's and the flat timing,
+and the slice clk pins meet their target; the new views made the top's
+timing agree with flat timing, which moved the worst path into the top
+(the core reset into the mask return's gate enables, hidden at -2.6 ps
+before by views 23 to 74 ps optimistic on every slice input); port skew
+rose from 53.0 to 63.6 ps, and the slice_id pins are now held to the
+views' 100 ps.
+
+6 Own checks on the eighth build
+================================
+
+=========================  ======  ===============================================
+Check                      Result  Figure
+=========================  ======  ===============================================
+make check-slvt-top        pass    1,061 of 45,174 cells SLVT, 2.3%
+make check-channel-top     pass    8.64 um between stacked slices
+make check-floorplan-top   pass    13 chains, 6,559 of 6,559 scan flops
+make check-scan-func       pass    scan ports reach and leave scan pins only
+make scan-flush-top        pass    13 of 13 chains, no delays
+make scan-flush-top-sdf    see     SS: 13 of 13 chains with SS delays (scan_out
+                           below   0.304 to 1.958 ns after the edge)
+make check-busplan-top     fail    15 layer items, as on the seventh build
+make flat-timing           fail    func SS -56.7 ps (section 4.1)
+=========================  ======  ===============================================
+
+7 Next
+======
+
+- u_mask_return's gated branch: balance its gates and registers to the
+  median in the tree stage (they sit 60 to 80 ps early), which the port
+  skew and the reset-to-enable path both need.
+- The core reset's distribution to u_mask_return: repeaters that hold
+  through the whole route, or a reset copy beside the mask return.
+- A tie cell at each slice_id pin (constants over long wires).
+- The port registers' alignment drifts past 50 ps after the global route
+  stage (SS -33.8 to +56.3 ps there already); the skew stage's flavour
+  pass cannot move gated registers whose gate is of the R flavour.
