@@ -256,11 +256,16 @@ make check-channel-top     pass    8.64 um between stacked slices
 make check-floorplan-top   pass    13 chains, 6,559 of 6,559 scan flops
 make check-scan-func       pass    scan ports reach and leave scan pins only
 make scan-flush-top        pass    13 of 13 chains, no delays
-make scan-flush-top-sdf    see     SS: 13 of 13 chains with SS delays (scan_out
-                           below   0.304 to 1.958 ns after the edge)
+make scan-flush-top-sdf    pass    13 of 13 chains at SS (scan_out 0.304 to 1.958
+                                   ns after the edge) and at FF (0.159 to 1.262 ns)
 make check-busplan-top     fail    15 layer items, as on the seventh build
 make flat-timing           fail    func SS -56.7 ps (section 4.1)
 =========================  ======  ===============================================
+
+The flush with FF delays passes on the chain whose SI path misses hold by
+10.5 ps in sign-off's timing: the simulation takes the SDF's delays
+without the 5% derates and the 8 ps hold uncertainty, so it does not
+stand in for the hold check.
 
 7 Next
 ======

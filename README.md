@@ -54,7 +54,7 @@ holds sign-off's recorded figures.
 | Top hold | 0 ps at sign-off | -10.5 ps at FF and -3.4 ps at TT on one scan shift path (u_store_sequencer g_entry[0].stored[7] SI), +3.9 ps at SS | top sign-off, eighth build |
 | Top static IR drop | at most 2.0%; slice and top together at most 3% | VDD 1.35%, VSS 1.25%; with the slice's 0.42% and 0.38%, 1.77% and 1.63% | top sign-off, eighth build |
 | Flat timing, func | 0 ps | setup -56.7 ps at SS, the top-internal path above; every slice port path passes (into the slices +4.6 to +61.2 ps, was -91.2 ps); hold +3.5 ps at FF; shift passes | make flat-timing, eighth build |
-| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays and with SDF delays at SS (FF: see runs/top_build8.rst section 6) | scan-flush-slice, scan-flush-top, scan-flush-top-sdf, eighth build |
+| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays and with SDF delays at SS and FF | scan-flush-slice, scan-flush-top, scan-flush-top-sdf, eighth build |
 | SLVT share | at most 35% per level | slice 0.7%, top 2.3% | make check-slice, check-slvt-top, eighth build |
 | Channel between slices | at most 12 um | 8.64 um | check-channel-top, eighth build |
 | Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN (27 passed; open drc, the kit SRAM's 'tool:' row), seventh build; top SIGNOFF FAIL (24 passed; failed clocks on port skew; open drc, slack, electrical, levels), eighth build | slice and top sign-off |
