@@ -186,7 +186,7 @@ top-synth: top-place-views
 
 top-floorplan: top-synth
 	@$(STAGE) 2_floorplan $(TOP_BUILD) $(TOP_BUILD)/2_floorplan.odb \
-	  flow/top_floorplan.tcl flow/scan.tcl $(TOP_PLACE_COMMON) $(TOP_SDC_FUNC) \
+	  flow/top_floorplan.tcl flow/top_ties.tcl flow/scan.tcl $(TOP_PLACE_COMMON) $(TOP_SDC_FUNC) \
 	  $(TOP_BUILD)/1_synth.v -- \
 	  env $(TOP_PLACE_ENV) STAGE=2_floorplan TOP_MACRO_HALO="$(TOP_MACRO_HALO)" TOP_SPINE_WIDTH=$(TOP_SPINE_WIDTH) \
 	    TOP_PAIR_CHANNEL=$(TOP_PAIR_CHANNEL) TOP_SOUTH_BAND=$(TOP_SOUTH_BAND) \

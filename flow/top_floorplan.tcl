@@ -471,4 +471,8 @@ if {$off_grid > 0 || $off_track > 0} {
   error "$off_grid slices off the grid, $off_track macro pins off track"
 }
 
+# A tie cell of its own at each constant slice input (flow/top_ties.tcl)
+source $::env(FLOW_DIR)/top_ties.tcl
+split_slice_ties
+
 write_db $build/2_floorplan.odb

@@ -275,7 +275,11 @@ stand in for the hold check.
   skew and the reset-to-enable path both need.
 - The core reset's distribution to u_mask_return: repeaters that hold
   through the whole route, or a reset copy beside the mask return.
-- A tie cell at each slice_id pin (constants over long wires).
+- A tie cell at each slice_id pin (constants over long wires): written
+  after this build as flow/top_ties.tcl, sourced by the top's floorplan
+  stage. On this build's floorplan database it gives the 8 slice_id pins
+  a tie cell each and removes the one tie cell left without loads; it has
+  not run through a build.
 - The port registers' alignment drifts past 50 ps after the global route
   stage (SS -33.8 to +56.3 ps there already); the skew stage's flavour
   pass cannot move gated registers whose gate is of the R flavour.
