@@ -31,7 +31,7 @@ eighth build's (runs/top_build8.rst): the top made by make from synthesis
 at flow commit 6acbdcd on that slice with its views written again by the
 corrected flow/abstract.tcl, and its sign-off with --record; rows marked
 seventh build come from runs/top_mend.rst and runs/closure_build7.rst.
-CI passed at f833026; later commits are records only. runs/signoff.csv
+CI passed at 281eae7 (which adds flow/top_ties.tcl, not yet through a build). runs/signoff.csv
 holds sign-off's recorded figures.
 
 | Target | Specification | Measured | Run |
