@@ -78,6 +78,10 @@ TOP_MACRO_HALO := 2.16 1.08
 TOP_DENSITY     := 0.45
 TOP_REGION_FILL := 0.6
 TOP_SYNC_FIRST  := *sync/meta*
+# Registers placed at the die's centre with the inverters and buffers on
+# their outputs (flow/top_place.tcl): the core reset's output register,
+# whose loads span the die
+TOP_CENTRE_CELLS := u_reset/core_rst_n_q*
 
 # Clock tree: LVT buffers as in the slice. The plane buffer SRAMs' clock
 # pins are driven through repeaters from the tree at the median register
@@ -214,7 +218,8 @@ top-place: top-global-place
 	  flow/top_place.tcl flow/top_common.tcl flow/top_image.py $(TOP_PLACE_COMMON) $(TOP_SDC_FUNC) \
 	  $(TOP_BUILD)/4_1_global_place.odb -- \
 	  bash -c 'env $(TOP_PLACE_ENV) STAGE=4_place TOP_REGION_FILL=$(TOP_REGION_FILL) \
-	    TOP_MACRO_HALO="$(TOP_MACRO_HALO)" $(TOP_OPENROAD_RUN) flow/top_place.tcl && \
+	    TOP_MACRO_HALO="$(TOP_MACRO_HALO)" TOP_CENTRE_CELLS="$(TOP_CENTRE_CELLS)" \
+	    $(TOP_OPENROAD_RUN) flow/top_place.tcl && \
 	    env LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_REGFILE_LEF) $(abspath $(TOP_PLACE_LEF))" \
 	    DEF=$(TOP_BUILD)/4_place.def PNG=$(TOP_BUILD)/reports/4_place.png \
 	    klayout -zz -r flow/top_image.py'
@@ -306,6 +311,14 @@ TOP_MEND_MAX_UTILIZATION := 90
 TOP_MEND_NEIGHBOUR_DISTANCE := 0.5
 TOP_MEND_WHOLE_ROUTE     := 1
 TOP_MEND_SLICE_CLOCK_PADS := 16
+# Port registers over 30 ps before the port registers' mean get up to 3
+# pads; repair_timing may rebuffer; hold before the route to 12 ps over the
+# target (flow/top_mend.tcl, runs/top_build8.rst section 4.2)
+TOP_MEND_PORT_EARLY      := 30
+TOP_MEND_PORT_PADS       := 3
+TOP_MEND_PORT_PAD        := BUFx2_ASAP7_75t_R
+TOP_MEND_SETUP_BUFFERING := 1
+TOP_MEND_ROUTE_HOLD_MARGIN := 12
 TOP_MEND_CORNER_ENV := TIMING_CORNERS="SS TT FF" \
   SRAM_LIBS_SS="$(TOP_REGFILE_LIB) $(TOP_SLICE_LIB)" \
   SRAM_LIBS_TT="$(TOP_REGFILE_LIB) $(TOP_SLICE_LIB_TYPICAL)" \
@@ -325,7 +338,10 @@ top-mend: top-eco
 	    MEND_SLEW_TARGET=$(TOP_MEND_SLEW_TARGET) MEND_SLEW_MARGIN=$(TOP_MEND_SLEW_MARGIN) \
 	    MEND_SWAP_SETUP_SLACK=$(TOP_MEND_SWAP_SETUP_SLACK) MEND_HOLD_BUFFER=$(TOP_MEND_HOLD_BUFFER) \
 	    MEND_MAX_UTILIZATION=$(TOP_MEND_MAX_UTILIZATION) MEND_NEIGHBOUR_DISTANCE=$(TOP_MEND_NEIGHBOUR_DISTANCE) MEND_WHOLE_ROUTE=$(TOP_MEND_WHOLE_ROUTE) \
-	    MEND_SLICE_CLOCK_PADS=$(TOP_MEND_SLICE_CLOCK_PADS) TOP_CTS_SLICE_BUFFER=$(TOP_CTS_SLICE_BUFFER) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
+	    MEND_SLICE_CLOCK_PADS=$(TOP_MEND_SLICE_CLOCK_PADS) MEND_PORT_EARLY=$(TOP_MEND_PORT_EARLY) \
+	    MEND_PORT_PADS=$(TOP_MEND_PORT_PADS) MEND_PORT_PAD=$(TOP_MEND_PORT_PAD) \
+	    MEND_SETUP_BUFFERING=$(TOP_MEND_SETUP_BUFFERING) MEND_ROUTE_HOLD_MARGIN=$(TOP_MEND_ROUTE_HOLD_MARGIN) \
+	    TOP_CTS_SLICE_BUFFER=$(TOP_CTS_SLICE_BUFFER) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
 	    TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) THREADS=$(TOP_ROUTE_THREADS) \
 	    $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/top_mend.tcl || exit 1; done'
 

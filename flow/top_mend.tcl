@@ -25,13 +25,18 @@
 #      seventh build's ECO route the extracted clock (late, SS) reached the
 #      pins at 507.1 to 542.8 ps against a target of 572.1 ps, 29 to 65 ps
 #      early, which every path from a station into a slice lost;
+#   0b. port register pads: port registers clocked more than MEND_PORT_EARLY
+#      ps before the port registers' mean get pad buffers ahead of their
+#      clock pins (below);
 #   1. repair_design: repeaters on the hops over the slew limits, slice pins
 #      included;
-#   2. repair_timing at SS: sizing and flavours on the failing paths, without
-#      new buffers, pin swaps or clones;
+#   2. repair_timing at SS: sizing and flavours on the failing paths, and
+#      rebuffering where MEND_SETUP_BUFFERING is 1, without pin swaps or
+#      clones;
 #   3. hold: the cells of each short path take a slower flavour where their
 #      output has setup slack (as flow/slice_mend.tcl does), and a buffer goes
-#      in where that is not enough (as flow/top_eco.tcl does).
+#      in where that is not enough (as flow/top_eco.tcl does), to
+#      MEND_ROUTE_HOLD_MARGIN ps over MEND_HOLD_TARGET.
 # New and resized cells are legalised with every other cell locked; the wires
 # of their nets and their neighbours' nets are drawn again by an incremental
 # global and detailed route (the routing part follows flow/top_eco.tcl, kept
@@ -76,7 +81,11 @@ if {!$resume} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set hold_target $::env(MEND_HOLD_TARGET)
+# Before the route, hold is mended to MEND_ROUTE_HOLD_MARGIN ps over the
+# target: the eighth build's whole route took a scan shift path at FF from
+# +4.5 ps before it to -15.4 ps after it, and the flavours alone then found
+# no cell with setup slack to spare (runs/top_build8.rst section 4.2)
+set hold_target [expr {$::env(MEND_HOLD_TARGET) + ($resume ? 0 : $::env(MEND_ROUTE_HOLD_MARGIN))}]
 set slew_target $::env(MEND_SLEW_TARGET)
 
 # Cells before the mend, by name with their master
@@ -430,6 +439,83 @@ if {$::env(MEND_SLICE_CLOCK_PADS) > 0} {
   corner_timing_summary "mend slice clock"
 }
 
+# 0b. Port registers' clock pads. Sign-off holds every register on a port
+# path within 50 ps of their mean clock arrival at each corner. On the eighth
+# build it read 57.6 ps at SS and 63.6 ps at FF; the skew stage's timing had
+# u_mask_return's blend_valid registers 50 to 60 ps before the mean, on leaf
+# drivers of the R flavour already, so that no slower flavour was left for
+# them (runs/top_build8.rst section 4.2). Each port register whose clock
+# arrives (late, first timing corner) more than MEND_PORT_EARLY ps before the
+# mean gets pad buffers (MEND_PORT_PAD) ahead of its clock pin, beside it,
+# until it is within MEND_PORT_EARLY / 2 ps of the mean, at most
+# MEND_PORT_PADS of them.
+proc port_register_pins {} {
+  set clocked [dict create]
+  foreach cell [all_registers -clock [get_clocks clk] -cells] {
+    dict set clocked [get_full_name $cell] 1
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set pins [dict create]
+  foreach cell [concat \
+      [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+    if {![dict exists $clocked [get_full_name $cell]]} continue
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set pins [get_full_name $cell]/CLK 1
+    }
+  }
+  return [dict keys $pins]
+}
+proc port_mean {pins} {
+  set sum 0.0
+  foreach name $pins {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+if {$::env(MEND_PORT_PADS) > 0} {
+  set port_pins [port_register_pins]
+  set mean [port_mean $port_pins]
+  set early $::env(MEND_PORT_EARLY)
+  set port_pad_master [[ord::get_db] findMaster $::env(MEND_PORT_PAD)]
+  set padded_registers 0
+  set port_pads 0
+  foreach name $port_pins {
+    set pin [get_pins $name]
+    set start [get_property $pin arrival_max_rise]
+    if {$start >= $mean - $early} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set pads 0
+    while {[get_property $pin arrival_max_rise] < $mean - $early / 2.0 && $pads < $::env(MEND_PORT_PADS)} {
+      set next_net [odb::dbNet_create $block mend_port_pad_${port_pads}_clk]
+      $next_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $port_pad_master mend_port_pad_${port_pads}_clkbuf]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next_net
+      $iterm disconnect
+      $iterm connect $next_net
+      set net $next_net
+      incr pads
+      incr port_pads
+    }
+    incr padded_registers
+    report_summary [format "mend port clock: %s %.1f to %.1f ps with %d pads, mean %.1f ps" \
+      $name $start [get_property $pin arrival_max_rise] $pads $mean]
+  }
+  report_summary [format "mend port clock: %d pads on %d of %d port registers, mean %.1f to %.1f ps" \
+    $port_pads $padded_registers [llength $port_pins] $mean [port_mean $port_pins]]
+  corner_timing_summary "mend port clock"
+}
+
 # 1. Repeaters on the long hops, slice pins included
 set count [llength [$block getInsts]]
 repair_design -max_utilization $::env(MEND_MAX_UTILIZATION) -slew_margin $::env(MEND_SLEW_MARGIN)
@@ -437,8 +523,13 @@ report_summary "mend repair_design: [expr {[llength [$block getInsts]] - $count}
 corner_timing_summary "mend repair_design"
 
 # 2. Setup at SS, sizing and flavours
+# With MEND_SETUP_BUFFERING=1 repair_timing may also rebuffer: the eighth
+# build's u_slice2 and u_slice3 quad_valid missed setup against the views by
+# 26.1 ps, one station driving both slices through 190 ps of wire, which
+# sizing alone did not mend (runs/top_build8.rst section 4.2)
+set buffering [expr {$::env(MEND_SETUP_BUFFERING) ? {} : {-skip_buffering}}]
 repair_timing -setup -setup_margin $::env(MEND_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_last_gasp -max_utilization $::env(MEND_MAX_UTILIZATION)
+  {*}$buffering -skip_buffer_removal -skip_last_gasp -max_utilization $::env(MEND_MAX_UTILIZATION)
 corner_timing_summary "mend repair_timing"
 
 # 3. Hold, scan_en free so that shift paths count too

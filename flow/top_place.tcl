@@ -15,6 +15,62 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Core reset register at the die's centre
+# ----------------------------------------------------------------------------
+# The core reset synchroniser's output register drives the synchronous reset
+# of the top's registers and the enables of its clock gates (enable | !rst_n).
+# Placed with the front end at the die's south-west corner, it reached the
+# four u_mask_return mask gate enables at the north edge through 837 ps of
+# buffered wire, and the eighth build's sign-off read -56.7 ps at SS there
+# (runs/top_build8.rst section 4.2). The cells matching TOP_CENTRE_CELLS and
+# the inverters and buffers on their outputs leave their region and move to
+# the die's centre before repair_design buffers the net, so that no load lies
+# more than about half the die's height away; legalisation adopts them into
+# the region that holds the centre.
+proc centre_cells {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    error "TOP_CENTRE_CELLS: no cell matches $patterns"
+  }
+  set followers {}
+  foreach inst $found {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set other [$load getInst]
+        if {[$load isInputSignal] && [regexp {^(INV|BUF)} [[$other getMaster] getName]]} {
+          lappend followers $other
+        }
+      }
+    }
+  }
+  return [concat $found $followers]
+}
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach inst [centre_cells $::env(TOP_CENTRE_CELLS)] {
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+  report_summary [format "centre: %s from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] \
+    [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+    [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

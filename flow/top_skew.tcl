@@ -173,7 +173,10 @@ report_summary "skew: $kept clock gates' buffers to a slower flavour"
 # SKEW_PORT_SPREAD from the mean has its clock driver (the leaf buffer, else
 # the clock gate) take the next faster flavour where it is late and the
 # next slower where it is early; the swap stays only where the worst
-# deviation over the port registers falls, setup at SS does not fall below
+# deviation over the port registers that the driver clocks falls and the
+# worst over all port registers does not rise (the eighth build's pass took
+# none, since it asked the worst over all to fall, and that register's own
+# driver had no slower flavour), setup at SS does not fall below
 # its start (or 0), the worst hold slack stays at SKEW_HOLD_TARGET or over
 # (or where it was, if lower), and the driver's clock pins stay within
 # SKEW_CLOCK_SLEW.
@@ -234,9 +237,16 @@ proc port_spread {pins corner_name} {
   return [list $worst $worst_name $deviations]
 }
 
+# The register is found through the timer: the database escapes brackets in
+# instance names, so that findInst with the timer's name found no register
+# with a bracket in its name (every port register of the eighth build's
+# pass, which swapped none)
 proc clock_driver {pin_name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {$inst eq "NULL"} {
     return ""
   }
@@ -279,19 +289,27 @@ for {set round 0} {$round < 8} {incr round} {
   dict for {name deviation} $deviations {
     if {abs($deviation) <= $::env(SKEW_PORT_SPREAD)} continue
     set driver [clock_driver $name]
-    if {$driver eq "" || [dict exists $tried [$driver getName]]} continue
-    dict set tried [$driver getName] 1
+    # A driver may step on in a later round (SL to L, then L to R)
+    if {$driver eq "" || [dict exists $tried "[$driver getName] [[$driver getMaster] getName]"]} continue
+    dict set tried "[$driver getName] [[$driver getMaster] getName]" 1
     set master [$driver getMaster]
     set other [expr {$deviation > 0 ? [next_faster [$master getName]] : [next_slower [$master getName]]}]
     if {$other eq ""} continue
     set setup_before [sta::worst_slack -corner $corner_name -max]
     set hold_before [worst_hold]
+    # The database escapes brackets in names, the timer's names do not
+    set own_pins [lmap pin [driver_clock_pins $driver] {
+      set pin [string map {\\ ""} $pin]
+      expr {[dict exists $deviations $pin] ? $pin : [continue]}
+    }]
+    set own_before [tcl::mathfunc::max 0.0 {*}[lmap pin $own_pins {expr {abs([dict get $deviations $pin])}}]]
     $driver swapMaster $other
-    lassign [port_spread $port_pins $corner_name] worst_after
+    lassign [port_spread $port_pins $corner_name] worst_after worst_after_name deviations_after
+    set own_after [tcl::mathfunc::max 0.0 {*}[lmap pin $own_pins {expr {abs([dict get $deviations_after $pin])}}]]
     set setup_after [sta::worst_slack -corner $corner_name -max]
     set hold_after [worst_hold]
     set slew [worst_clock_slew [driver_clock_pins $driver]]
-    if {abs($worst_after) < abs($worst) && $setup_after >= min($setup_before, 0.0)
+    if {$own_after < $own_before && abs($worst_after) <= abs($worst) && $setup_after >= min($setup_before, 0.0)
         && $hold_after >= min($hold_before, $::env(SKEW_HOLD_TARGET)) && $slew <= $::env(SKEW_CLOCK_SLEW)} {
       report_summary [format "skew ports: %s %s to %s for %s (%.1f ps), worst %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
         [$driver getName] [$master getName] [$other getName] $name $deviation $worst $worst_after \
