@@ -199,7 +199,9 @@ bin store sequencer        south band   requests, data merge, output FIFO
 AHB-Lite front end         south band   address capture on hclk, crossing to
                                         the core domain
 configuration registers    south band   register map of interface 4.1
-reset synchronizers        south band   both synchronizers, core stretcher
+reset synchronizers        south band   both synchronizers, core stretcher;
+                                        the core reset's output register at
+                                        the die's centre (flow/top_place.tcl)
 =========================  ===========  ========================================
 
 3.2 Units of the slice

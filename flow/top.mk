@@ -78,10 +78,13 @@ TOP_MACRO_HALO := 2.16 1.08
 TOP_DENSITY     := 0.45
 TOP_REGION_FILL := 0.6
 TOP_SYNC_FIRST  := *sync/meta*
-# Registers placed at the die's centre with the inverters and buffers on
-# their outputs (flow/top_place.tcl): the core reset's output register,
-# whose loads span the die
-TOP_CENTRE_CELLS := u_reset/core_rst_n_q*
+# The core reset's output register, whose loads in the die's north part,
+# above this share of its height, get a trunk of repeaters of their own
+# (flow/top_place.tcl)
+TOP_RESET_CELL          := u_reset/core_rst_n_q*
+TOP_RESET_TRUNK_NORTH   := 0.6
+TOP_RESET_TRUNK_SPACING := 100
+TOP_RESET_TRUNK_BUFFER  := BUFx12f_ASAP7_75t_SL
 
 # Clock tree: LVT buffers as in the slice. The plane buffer SRAMs' clock
 # pins are driven through repeaters from the tree at the median register
@@ -218,7 +221,9 @@ top-place: top-global-place
 	  flow/top_place.tcl flow/top_common.tcl flow/top_image.py $(TOP_PLACE_COMMON) $(TOP_SDC_FUNC) \
 	  $(TOP_BUILD)/4_1_global_place.odb -- \
 	  bash -c 'env $(TOP_PLACE_ENV) STAGE=4_place TOP_REGION_FILL=$(TOP_REGION_FILL) \
-	    TOP_MACRO_HALO="$(TOP_MACRO_HALO)" TOP_CENTRE_CELLS="$(TOP_CENTRE_CELLS)" \
+	    TOP_MACRO_HALO="$(TOP_MACRO_HALO)" TOP_RESET_CELL="$(TOP_RESET_CELL)" \
+	    TOP_RESET_TRUNK_NORTH=$(TOP_RESET_TRUNK_NORTH) TOP_RESET_TRUNK_SPACING=$(TOP_RESET_TRUNK_SPACING) \
+	    TOP_RESET_TRUNK_BUFFER=$(TOP_RESET_TRUNK_BUFFER) \
 	    $(TOP_OPENROAD_RUN) flow/top_place.tcl && \
 	    env LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_REGFILE_LEF) $(abspath $(TOP_PLACE_LEF))" \
 	    DEF=$(TOP_BUILD)/4_place.def PNG=$(TOP_BUILD)/reports/4_place.png \
