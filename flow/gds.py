@@ -23,17 +23,27 @@ options.lefdef_config.read_lef_with_def = False
 # ----------------------------------------------------------------------------
 # SRAM layouts
 # ----------------------------------------------------------------------------
-# The kit ships no layout for its SRAMs. Each is streamed from its LEF: the
-# pin shapes and labels and the outline are kept, and the obstructions stay
-# out, as in the LEF the router saw. With MACRO_PIN_METAL=1 (the default)
-# the pins also become drawn metal; with 0 they stay on the pin purpose
-# only, so that the macro is a black box to the deck as the kit's SRAM is.
+# The kit ships no layout for its SRAMs, and its own platform leaves their
+# cells empty in the GDS (GDS_ALLOW_EMPTY = fakeram.* in the kit's
+# config.mk); the sign-off then takes each as a black box of its LEF pins.
+# With MACRO_LAYOUT=empty (the default) the SRAM cells stay empty here too.
+# Streamed from the LEF instead (MACRO_LAYOUT=pins, the pin shapes on the
+# pin purpose and the outline; MACRO_LAYOUT=metal, the pins also as drawn
+# metal, as the seventh and eighth builds did), the deck found 8 M4.S.2
+# markers between pins and power stripes 24 nm apart inside the kit's
+# fakeram_256x128 abstract on every slice build, and 294 to 394 inside the
+# slices at the top; with the cell empty the slice's drc and lvs pass
+# (runs/top_build9.rst).
+macro_layout = os.environ.get("MACRO_LAYOUT", "empty")
+if macro_layout not in ("empty", "pins", "metal"):
+    sys.exit(f"ERROR: MACRO_LAYOUT={macro_layout}: empty, pins or metal")
 macro_options = tech.load_layout_options
 macro_options.lefdef_config.lef_files = [os.path.abspath(words("LEFS")[0])]
 macros = pya.Layout()
 for lef in words("MACRO_LEFS"):
     macros.read(lef, macro_options)
-if os.environ.get("MACRO_PIN_METAL", "1") == "1":
+macro_names = {cell.name for cell in macros.each_cell()}
+if macro_layout == "metal":
     for index in list(macros.layer_indexes()):
         info = macros.get_info(index)
         if info.datatype != 251:
@@ -41,6 +51,9 @@ if os.environ.get("MACRO_PIN_METAL", "1") == "1":
         drawn = macros.layer(pya.LayerInfo(info.layer, 0))
         for cell in macros.each_cell():
             cell.shapes(drawn).insert(cell.shapes(index))
+if macro_layout == "empty":
+    for cell in macros.each_cell():
+        cell.clear_shapes()
 macros.write(os.environ["MACRO_GDS"])
 
 # ----------------------------------------------------------------------------
@@ -65,7 +78,7 @@ top.copy_tree(layout.cell(top_name))
 
 errors = 0
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and not (macro_layout == "empty" and cell.name in macro_names):
         print(f"ERROR: cell {cell.name} has no layout")
         errors += 1
     if cell.name != top_name and cell.parent_cells() == 0:
