@@ -248,7 +248,7 @@ slice-mend: slice-eco
 	    MEND_HOLD_TARGET=$(SLICE_MEND_HOLD_TARGET) MEND_SETUP_SLACK=$(SLICE_MEND_SETUP_SLACK) \
 	    $(OPENROAD_RUN) flow/slice_mend.tcl
 
-# The SRAM layout is streamed from the kit's LEF at run time, into the build
+# The kit SRAM cells stay empty in the GDS, as the kit leaves them (flow/gds.py)
 slice-final: $(if $(filter 1,$(SLICE_ECO)),slice-mend,slice-route)
 	@$(STAGE) 8_final $(SLICE_BUILD) $(SLICE_BUILD)/6_final.gds \
 	  flow/final.tcl flow/gds.py $(COMMON_TCL) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/$(SLICE_FINAL_SOURCE).odb -- \

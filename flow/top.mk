@@ -368,7 +368,7 @@ top-skew: top-mend
 	    SKEW_CLOCK_SLEW=$(TOP_SKEW_CLOCK_SLEW) SKEW_PORT_SPREAD=$(TOP_SKEW_PORT_SPREAD) \
 	    $(TOP_OPENROAD_RUN) flow/top_skew.tcl
 
-# The plane buffer SRAM layout is streamed from the kit's LEF at run time
+# The plane buffer SRAM cells stay empty in the GDS, as the kit leaves them (flow/top_gds.py)
 # The ECO redraws the nets of the changed cells' neighbours and retries once
 # on a pin without access point (the slice's stopped on one,
 # runs/closure_build.rst). TOP_ECO=0 takes it out of the chain.

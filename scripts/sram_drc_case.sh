@@ -2,9 +2,12 @@
 # ============================================================================
 # sram_drc_case.sh : kit DRC deck on the SRAM layout alone
 # ============================================================================
-# The SRAM layout is streamed from the kit's LEF by flow/gds.py during
-# slice-final. Run on that one cell, the deck reports the M4.S.2 markers that
-# sign-off finds beside the SRAM pins, with no design around them.
+# The SRAM layout as flow/gds.py streams it from the kit's LEF with
+# MACRO_LAYOUT=metal (pins as drawn metal; the flow's default now leaves the
+# cell empty, as the kit does). Run on that one cell, the deck reports the
+# M4.S.2 markers that sign-off found beside the SRAM pins up to the eighth
+# build, with no design around them. Give it such a GDS as the argument; an
+# empty SRAM cell fails the case.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,6 +22,7 @@ cat > "$out/extract.rb" <<'RUBY'
 layout = RBA::Layout::new
 layout.read($source)
 cell = layout.cell("fakeram_256x128") or raise "no fakeram_256x128 in #{$source}"
+cell.bbox.empty? and raise "fakeram_256x128 is empty in #{$source} (streamed with MACRO_LAYOUT=empty)"
 result = RBA::Layout::new
 result.dbu = layout.dbu
 result.create_cell("fakeram_256x128").copy_tree(cell)
