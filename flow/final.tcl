@@ -16,6 +16,28 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+# Verilog keeps a module's nets and instances in one name space. The top's
+# floorplan stage (flow/top_ties.tcl) gave each slice_id tie cell and its
+# net the same name, and the ninth build's netlist then stopped iverilog and
+# the sign-off's rtl, structure, crossings, equiv and gatesim checks
+# ("already been declared"). A net that shares an instance's name takes the
+# suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+report_summary "final: $renamed nets renamed that shared an instance's name"
+
+# ----------------------------------------------------------------------------
 # Database, DEF and netlists
 # ----------------------------------------------------------------------------
 set final $build/6_final
