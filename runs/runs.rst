@@ -62,6 +62,14 @@ eighth top build, route         top    detailed route    -73.4     -1374.6    -6
 eighth top build, ECO           top    ECO               -86.5     -944.4     -0.4, -2.1        --          0        75.7%   top_build8.rst
 eighth top build, mend          top    mend              -56.7     -576.1     3.9, -10.5        --          0        75.7%   top_build8.rst
 eighth top build, sign-off      top    final, sign-off   -56.7     -229.4     3.9, -10.5        --          0        75.7%   top_build8.rst
+reset at die centre (trial)     top    placement         -81.8     -7,586.3   12.6              --          --       74.8%   top_build9.rst
+slice, empty SRAM cells         slice  sign-off          11.8      0.0        14.6, 4.8         0           0        57.3%   top_build9.rst
+ninth top build, GR             top    global route      -28.3     -1,267.8   -72.5, -64.4      0           --       --      top_build9.rst
+ninth top build, route          top    detailed route    -95.8     -934.4     -78.0, -69.1      0           0        --      top_build9.rst
+ninth top build, ECO            top    ECO               -124.0    -8,287.4   9.3, -7.7         --          0        75.8%   top_build9.rst
+ninth top build, mend           top    mend              -16.1     -24.5      10.7, 3.0         --          0        75.9%   top_build9.rst
+ninth top build, final          top    final             -16.1     -19.6      9.4, 3.0          --          0        75.9%   top_build9.rst
+ninth top build, sign-off       top    final, sign-off   -16.1     -16.4      9.4, 3.3          --          0        75.9%   top_build9.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

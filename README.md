@@ -12,105 +12,99 @@ the central spine, with the right slice of each pair mirrored.
 <img src="runs/zrop_top_gds.png" alt="routed zrop_top, merged GDS" height="400">
 <img src="runs/zrop_slice_gds.png" alt="routed zrop_slice, GDS" height="400">
 
-The left picture is the routed top of the eighth build after its mend
-and skew stages (235.008 x 794.88 um), its GDS with the slices' own GDS merged: the
-four slices around the spine, whose north-south wires on M7 show in violet,
-and the south band with the block pipeline and the four plane buffer SRAMs
-(record runs/top_build8.rst). The right picture is the seventh build's slice
-GDS (96.768 x 345.6 um, record runs/closure_build7.rst). Both are drawn with
-metals M1 to M7 in colour by scripts/gds_picture.py.
+The left picture is the routed top of the ninth build (235.008 x 794.88
+um), its GDS with the slices' own GDS merged: the four slices around the
+spine, whose north-south wires on M7 show in violet, and the south band
+with the block pipeline (record runs/top_build9.rst). The right picture
+is the seventh build's slice GDS (96.768 x 345.6 um, record
+runs/closure_build7.rst) as streamed now. In both the kit's SRAM cells
+are empty, as the kit's own platform leaves them, so their places show
+only the wires above them. Both are drawn with metals M1 to M7 in colour
+by scripts/gds_picture.py.
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures. The slice is the seventh build's, made from synthesis by make in
-an empty build folder (runs/closure_build7.rst): its figures are its
-sign-off with --record on the final database of flow commit ac5407d (RTL
-of commit 1ce9e61 with u_setup of 41ebcbe). The top figures are the
-eighth build's (runs/top_build8.rst): the top made by make from synthesis
-at flow commit 6acbdcd on that slice with its views written again by the
-corrected flow/abstract.tcl, and its sign-off with --record; rows marked
-seventh build come from runs/top_mend.rst and runs/closure_build7.rst.
-CI passed at 281eae7 (which adds flow/top_ties.tcl, not yet through a build). runs/signoff.csv
-holds sign-off's recorded figures.
+figures. The slice is the seventh build's database, made from synthesis by
+make (runs/closure_build7.rst), with its GDS streamed again at flow commit
+d92cce5: its figures are its sign-off with --record at commit d14e0bd,
+SIGNOFF PASS. The top figures are the ninth build's (runs/top_build9.rst):
+the top made by make from its floorplan stage at flow commit e37a31d on
+that slice, its final stage run again at 8961322, and its sign-off with
+--record at that commit. CI passed 8 of 8 at d14e0bd (the later flow
+commit changes only the final stage). runs/signoff.csv holds sign-off's
+recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Block rate, alternating bank pairs | 1000 blocks per 1000 cycles | 1000 | bench +test=workload |
 | Block rate, colliding | half of the above | 500 | bench +test=workload |
-| Quad latency, uncontended | at most 20 cycles | 15 on the RTL with the top's port registers; the bench with its latency check passes on the routed top netlist (gatesim 24 of 24 items, four slices as RTL) | bench; gatesim in the top's sign-off, eighth build |
+| Quad latency, uncontended | at most 20 cycles | 15 on the RTL; the bench with its latency check passes on the routed top netlist (gatesim 24 of 24 items, four slices as RTL) | bench; gatesim in the top's sign-off, ninth build |
 | Slice cells | about 26,000 | 34,353 logic cells, 60,699 cells with taps, tree and repair buffers | slice final stage, seventh build |
-| Top cells | about 14,000 | 16,208 logic cells, 54,594 cells after the mend | top final stage, eighth build |
-| Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.3% | slice sign-off, seventh build |
-| Slice setup at SS | 0 ps at sign-off | +11.8 ps | slice sign-off, seventh build |
-| Slice hold | 0 ps at sign-off | +4.8 ps at FF (ECO with a whole route, then one register swapped from L to R by the hold mend stage) | slice sign-off, seventh build |
-| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 39.5 ps; clock-pin slew 54.0 ps at TT | slice sign-off, seventh build |
-| Top clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 57.6 ps at SS on 18 of 746 port registers, 63.6 ps at FF on 1 (u_mask_return blend_valid[2]); clock-pin slew 44.1 ps at TT | top sign-off, eighth build |
-| Slice static IR drop | at most 1.0% | VDD 0.42% (2.95 mV), VSS 0.38% | slice sign-off, seventh build |
-| Slice DRC and LVS | clean | LVS pass; 8 M4.S.2 markers between two pins of the kit's SRAM abstract (134 on the SRAM alone) | slice sign-off, seventh build; scripts/sram_drc_case.sh |
-| Top routing, DRC and LVS | clean | routing (0 router markers) and LVS pass; DRC reads only 294 M4.S.2 markers inside the slice instances (the slice's rule) | top sign-off, eighth build |
-| Slice clk pins, top | within 20 ps of each other | 494.5 to 504.8 ps (late, SS) after the mend's pads, target 499.1 ps; 507.3 to 511.1 ps at the tree stage | top mend and tree stages, eighth build |
-| Top setup at SS | 0 ps at sign-off | -56.7 ps on 8 endpoints (u_reset core_rst_n_q into u_mask_return's gate enables; u_slice2/3 quad_valid -26.1 ps against the views); the seventh build read -2.6 ps against views that were 23 to 74 ps optimistic on every slice input | top sign-off, eighth build |
-| Top hold | 0 ps at sign-off | -10.5 ps at FF and -3.4 ps at TT on one scan shift path (u_store_sequencer g_entry[0].stored[7] SI), +3.9 ps at SS | top sign-off, eighth build |
-| Top static IR drop | at most 2.0%; slice and top together at most 3% | VDD 1.35%, VSS 1.25%; with the slice's 0.42% and 0.38%, 1.77% and 1.63% | top sign-off, eighth build |
-| Flat timing, func | 0 ps | setup -56.7 ps at SS, the top-internal path above; every slice port path passes (into the slices +4.6 to +61.2 ps, was -91.2 ps); hold +3.5 ps at FF; shift passes | make flat-timing, eighth build |
-| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays and with SDF delays at SS and FF | scan-flush-slice, scan-flush-top, scan-flush-top-sdf, eighth build |
-| SLVT share | at most 35% per level | slice 0.7%, top 2.3% | make check-slice, check-slvt-top, eighth build |
-| Channel between slices | at most 12 um | 8.64 um | check-channel-top, eighth build |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN (27 passed; open drc, the kit SRAM's 'tool:' row), seventh build; top SIGNOFF FAIL (24 passed; failed clocks on port skew; open drc, slack, electrical, levels), eighth build | slice and top sign-off |
+| Top cells | about 14,000 | 16,206 logic cells, 58,701 cells after the mend | top final stage, ninth build |
+| Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.3% | slice sign-off |
+| Slice setup at SS | 0 ps at sign-off | +11.8 ps | slice sign-off |
+| Slice hold | 0 ps at sign-off | +4.8 ps at FF | slice sign-off |
+| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 39.5 ps; clock-pin slew 54.0 ps at TT | slice sign-off |
+| Top clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 63.9 ps at SS on 183 of 746 port registers (u_load_router in_data late), 46.4 ps at TT, 36.6 ps at FF; clock-pin slew 42.6 ps at TT | top sign-off, ninth build |
+| Slice static IR drop | at most 1.0% | VDD 0.42% (2.95 mV), VSS 0.38% | slice sign-off |
+| Slice DRC and LVS | clean | DRC 0 markers, LVS pass, with the kit's SRAM cells empty in the GDS as the kit leaves them (the 8 M4.S.2 markers of earlier runs lay inside the SRAM abstract as the flow had streamed it) | slice sign-off at d14e0bd |
+| Top routing, DRC and LVS | clean | 0 router markers, DRC 0 markers (294 inside the slices on the eighth build), LVS pass | top sign-off, ninth build |
+| Slice clk pins, top | within 20 ps of each other | 604.3 to 609.8 ps (late, SS) after the mend's route, target 618.5 ps | top mend stage, ninth build |
+| Top setup at SS | 0 ps at sign-off | -16.1 ps on 2 endpoints (g_pair[1].u_quad_station valid_out into u_slice3 quad_valid, against the views); eighth build -56.7 ps | top sign-off, ninth build |
+| Top hold | 0 ps at sign-off | +9.4 ps at SS, +8.0 ps at TT, +3.3 ps at FF | top sign-off, ninth build |
+| Top static IR drop | at most 2.0%; slice and top together at most 3% | 1.26% (8.80 mV); with the slice's 0.42%, 1.68% | top sign-off, ninth build |
+| Flat timing, func | 0 ps | setup -28.1 ps at SS (bin_store_ready into u_store_sequencer bin_store_data, top-internal; the top's own timing reads -2.6 ps there); every slice port path passes (into the slices +9.4 ps at worst); hold +0.3 ps at FF; shift passes | make flat-timing, ninth build |
+| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays and with SDF delays at SS (the FF run not recorded) | scan-flush-slice, scan-flush-top, scan-flush-top-sdf, ninth build |
+| SLVT share | at most 35% per level | slice 0.7%, top 1.9% | make check-slice, check-slvt-top, ninth build |
+| Channel between slices | at most 12 um | 8.64 um | check-channel-top, ninth build |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at d14e0bd; top SIGNOFF FAIL (26 passed; failed clocks on port skew; open slack, electrical), ninth build at 8961322 | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
 
 ## Status
 
-The design is not signed off. Closed: the specification, interface and
-review table, the Murphi models, the RTL of both levels with the batch of
-changes that the sign-off reports called for, the bench with clock-ratio
-runs and tests for the top's mutants, the four-state reset check, the
-slice's clk pin at the middle of its edge, the top's clock trunk to a tap
-between the pairs, the top's power grid and bumps, the hand-off views and
-power targets, and one abstract LEF for the slice's tree and routed views.
-The seventh build made both levels from synthesis by make. Its slice
-passes every sign-off check but drc (setup +11.8 ps, hold +4.8 ps at FF,
-port skew 39.5 ps, clock-pin slew 54.0 ps, IR 0.42%), whose 8 markers are
-the 'tool:' row of the kit's SRAM abstract.
+The slice is signed off; the top is not, so the design is not. Closed:
+the specification, interface and review table, the Murphi models, the RTL
+of both levels, the bench with clock-ratio runs and tests for the top's
+mutants, the four-state reset check, the slice's clk pin at the middle of
+its edge, the top's clock trunk to a tap between the pairs, the top's
+power grid and bumps, the hand-off views and power targets, the slice's
+views with their own derates and a stated 100 ps input edge, and the
+slice's sign-off: SIGNOFF PASS with 28 checks passed (setup +11.8 ps,
+hold +4.8 ps at FF, port skew 39.5 ps, IR 0.42%, DRC and LVS clean).
 
-The slice's timing views now carry the slice's own timing derates in
-their input checks and a stated input edge of 100 ps, also set as each
-input's max_transition (flow/abstract.tcl): write_timing_model leaves the
-derates out, which had made every slice input 23 to 74 ps optimistic at
-the top, and the sharp-edge scalars had hidden up to 50 ps more at slow
-slice pins. The mend stage pads the slice clk pins to the tree stage's
-target on the extracted clock (the routes left them 29 to 65 ps early),
-and the skew stage trims the port registers' clock spread by flavour. The
-eighth build made the top from synthesis on these views: its own timing
-and flat timing now agree (-56.7 ps at SS on the same top-internal path),
-and every slice port path passes flat (+4.6 ps at worst into the slices,
--91.2 ps on the seventh build). Its sign-off is SIGNOFF FAIL with 24
-passed (runs/top_build8.rst section 5). routing, lvs, ir (VDD 1.35%, VSS
-1.25%), gatesim (quad latency 15 cycles) and power pass; the floorplan,
-channel, SLVT, scan func and scan flush checks pass on it.
+The slice's last open check, drc, had 8 M4.S.2 markers inside the kit's
+SRAM, between pins and stripes 24 nm apart in the abstract that the flow
+had streamed into the GDS as drawn metal. The kit's own platform leaves
+its SRAM cells empty (GDS_ALLOW_EMPTY = fakeram.*), and sign-off then takes
+them as black boxes of their LEF pins; flow/gds.py and flow/top_gds.py now
+do the same, and drc and lvs pass at both levels.
 
-Open, each with its figure in signoff/pending or runs/top_build8.rst:
+The ninth top build gives the core reset's northern loads a trunk of
+repeaters from the reset register (flow/top_place.tcl; the eighth build's
+-56.7 ps on the mask gate enables is gone), pads early port registers'
+clock pins in the mend, which may now rebuffer, and mends hold with a
+margin before its route. Its sign-off is SIGNOFF FAIL with 26 passed
+(runs/top_build9.rst section 5): drc, levels, lvs, routing, ir (1.26%),
+gatesim (quad latency 15 cycles), equiv and power pass, and hold passes at
+every corner.
 
-- Top slack: setup -56.7 ps at SS on 8 endpoints, the core reset
-  (u_reset core_rst_n_q) into the enables of the four u_mask_return mask
-  gates through 837 ps of buffered wire, and u_slice2/3 quad_valid -26.1
-  ps against the views (+4.6 ps flat); hold -10.5 ps at FF on one scan
-  shift path after the mend's whole route.
-- Top clocks (failed): port skew 57.6 ps at SS on 18 port registers and
-  63.6 ps at FF on one; u_mask_return's gated branch sits 60 to 80 ps
-  before the median register, which also costs the reset path above.
-- Top electrical: the slice_id inputs, constants from shared tie cells
-  over long wires, are over the views' 100 ps (0.29 to 1.24 ns), and one
-  repeater input is at 0.358 ns.
-- Flat timing: -56.7 ps at SS, the top-internal path above.
-- DRC: M4.S.2 between two pins of the kit's SRAM abstract (a 'tool:' row,
-  8 markers in the slice); the top's 294 markers all lie inside the slice
-  instances.
+Open, each with its figure in signoff/pending or runs/top_build9.rst:
+
+- Top clocks (failed): port skew 63.9 ps at SS on 183 port registers
+  (late u_load_router input registers); the ninth build's tree sat 104 ps
+  later at the median than the eighth's and spread the port registers over
+  146 ps already at global route.
+- Top slack: setup -16.1 ps at SS on u_slice3 quad_valid against the
+  views (one station drives both far slices).
+- Top electrical: 8 pins over 0.32 ns at FF by up to 2.8 ps on one
+  repeater's net.
+- Flat timing: -28.1 ps at SS on a top-internal port path (bin_store_ready
+  into bin_store_data), where the top's own timing reads -2.6 ps.
 - Slice port skew against the project's own 30 ps: +38.7 ps (sign-off's
   50 ps passes).
-- Bus plan layers (15 items), and mutant survivor 18 (and 91 and 108 of
+- Bus plan layers (14 items), and mutant survivor 18 (and 91 and 108 of
   the seed-1 draw), argued in runs/verification.rst section 8, not proved.
 - Release 1.0 is not made: it needs one clean rebuild in which both levels
   pass.
