@@ -4,6 +4,7 @@
     "rtl/zrop_pkg.sv",
     "rtl/zrop_clock_gate.sv",
     "rtl/zrop_sync.sv",
+    "rtl/zrop_sync_reset.sv",
     "rtl/zrop_sram_256x128.sv",
     "rtl/zrop_slice_bank.sv",
     "rtl/zrop_slice_bin.sv",

@@ -180,11 +180,18 @@ top-place-views: $(TOP_PLACE_LEF) $(TOP_PLACE_LIB)
 
 top-slice-views: $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_LIB_TYPICAL)
 
+# The fabric reset synchronizer (rtl/zrop_sync_reset.sv) is the top's one
+# pair of flops with an asynchronous clear, so the top's synthesis may map
+# to DFFASRHQNx1, which has no scan twin; every other flop still maps to
+# DFFHQNx* (flow/config.mk).
+TOP_SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
+
 top-synth: top-place-views
 	@mkdir -p $(TOP_BUILD)/reports
 	@$(STAGE) 1_synth $(TOP_BUILD) $(TOP_BUILD)/1_synth.v \
 	  flow/synth.tcl flow/cell_report.py $(TOP_PLACE_COMMON) $(TOP_RTL) -- \
 	  bash -c 'env $(TOP_PLACE_ENV) STAGE=1_synth RESULTS_DIR=$(TOP_BUILD) \
+	    DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
 	    REPORTS_DIR=$(TOP_BUILD)/reports SYNTH_PERIOD=$(TOP_SYNTH_PERIOD) \
 	    SYNTH_KEEP_COST=$(TOP_KEEP_COST) RTL_FILES="$(TOP_RTL)" \
 	    $(YOSYS) -c flow/synth.tcl && \

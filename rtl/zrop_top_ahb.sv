@@ -70,6 +70,7 @@ module zrop_top_ahb (
   state_t      state;
   logic        handshake_free;
   logic        start_error;
+  logic        start_ready;
   logic        start_request;
   logic        request_error;
   logic        request_done;
@@ -111,10 +112,13 @@ module zrop_top_ahb (
   // --------------------------------------------------------------------------
   // Transfer control
   // --------------------------------------------------------------------------
-  // A new request waits until the core side has seen the last one end
+  // A new request waits until the core side has seen the last one end.
+  // fabric_rst_n falls as soon as hresetn falls (zrop_sync_reset), so from
+  // the first hclk edge after that no request or error is started.
   assign handshake_free = !cross_req & !ack_seen & !blocked_seen;
   assign start_error    = fabric_rst_n & (state == STATE_IDLE) & held & (capture_bad | blocked_seen);
-  assign start_request  = fabric_rst_n & (state == STATE_IDLE) & held & !capture_bad & handshake_free;
+  assign start_ready    = (state == STATE_IDLE) & held & !capture_bad & handshake_free;
+  assign start_request  = fabric_rst_n & start_ready;
   assign request_error  = (state == STATE_REQUEST) & blocked_seen;
   assign request_done   = (state == STATE_REQUEST) & !blocked_seen & ack_seen;
 
@@ -181,10 +185,14 @@ module zrop_top_ahb (
   logic request_clk;
   logic rdata_clk;
 
-  // No reset: the core reads these only while req is high
+  // No reset: the core reads these only while req is high. They load
+  // whenever a request could start, without regard to the fabric reset,
+  // which the core never sees while the handshake is free. An edge at which
+  // hresetn falls may then see fabric_rst_n in either state at cross_req,
+  // but cross_req never rises without the address and data of that edge.
   zrop_clock_gate u_request_gate (
     .clk       (hclk),
-    .enable    (start_request),
+    .enable    (start_ready),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );

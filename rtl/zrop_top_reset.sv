@@ -43,11 +43,13 @@ module zrop_top_reset (
   // --------------------------------------------------------------------------
   // Fabric reset
   // --------------------------------------------------------------------------
-  zrop_sync #(.RESET_VALUE(1'b0)) u_fabric_sync (
-    .clk   (hclk),
-    .rst_n (1'b1),
-    .d     (hresetn),
-    .q     (fabric_rst_n)
+  // fabric_rst_n falls as soon as hresetn falls, so the front end acts on a
+  // fabric reset from the first hclk edge after hresetn falls, and rises two
+  // hclk edges after hresetn rises (doc/interface.rst, 2.2).
+  zrop_sync_reset u_fabric_sync (
+    .clk    (hclk),
+    .arst_n (hresetn),
+    .rst_n  (fabric_rst_n)
   );
 
 endmodule

@@ -54,6 +54,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The top's constraints derate only its own SRAM. The slices' SRAMs have a
+# typical view only too, so they take the 10% of the slice's constraints in
+# both modes.
+set slice_srams [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $slice_srams] == 0} {
+  puts "FLAT TIMING FAILED: no fakeram_256x128 library cell"
+  exit 1
+}
+set_timing_derate -early 0.90 -cell_delay $slice_srams
+set_timing_derate -late 1.10 -cell_delay $slice_srams
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
