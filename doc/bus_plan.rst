@@ -44,7 +44,7 @@ given in section 3.
 | clear         | north     | 33    | g_pair[p].u_config_station     | spine, south of the  | M7    | none         |
 |               |           |       |                                | cfg pins             |       |              |
 +---------------+-----------+-------+--------------------------------+----------------------+-------+--------------+
-| slice reset   | north     | 1     | g_pair[1].u_reset_station      | spine, below the     | M7    | none         |
+| slice reset   | north     | 1     | g_pair[p].u_reset_station      | spine, below the     | M7    | none         |
 |               |           |       |                                | channel              |       |              |
 +---------------+-----------+-------+--------------------------------+----------------------+-------+--------------+
 | store data    | south     | 257   | g_pair[p].u_store_data_station | spine, south of the  | M7    | none         |
@@ -64,9 +64,9 @@ compare function, tag, z0 and both slopes of both views), the coverage of
 both slices (32 bits) and one valid bit. The load beat carries a valid bit
 for each slice of the pair, the view, the location and 256 bits of data, and
 the store request a valid bit for each slice, the view and the location. The
-clear bus carries the clear pulse and the 32-bit clear value. The two pairs'
-reset stations have the same inputs, so synthesis keeps one of them, and
-g_pair[1].u_reset_station drives rst_n of all four slices. The store data of
+clear bus carries the clear pulse and the 32-bit clear value. Each pair has
+its own reset station, kept by synthesis although both have the same input,
+and it drives rst_n of the pair's two slices. The store data of
 the two slices of a pair are ORed before the station, because a slice drives
 zero while its data are not valid. The status bus carries, for each slice of
 the pair, the mask valid line that counts returned blocks, the clear_done

@@ -48,12 +48,15 @@ is the Murphi model of the slice's read-modify-write pipeline described in
 |     | left to the top fall off the top's   |          | channel 8.64 um.                     |                          |
 |     | track grid.                          |          |                                      |                          |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------+
-| R5  | A one-cycle fabric reset during a    | high     | The core never raises ack for a req  | +test=fabric_reset       |
-|     | read clears req and the ack          |          | that it has seen fall. After reset   | (pulse during a read and |
-|     | synchronizer while ack is still      |          | the front end raises req only once   | during a write, access   |
-|     | high. The next access then completes |          | its refilled ack synchronizer shows  | in the next cycle)       |
-|     | on the stale ack with old data.      |          | ack low. Held address and data take  |                          |
-|     |                                      |          | no reset.                            |                          |
+| R5  | A one-cycle fabric reset during a    | high     | The handshake runs on through a      | +test=fabric_reset       |
+|     | read clears req and the ack          |          | fabric reset. req, the ack and       | (pulse during a read and |
+|     | synchronizer while ack is still      |          | blocked synchronizers and the held   | during a write, access   |
+|     | high. The next access then completes |          | address and data take no fabric      | in the next cycle)       |
+|     | on the stale ack with old data.      |          | reset, so a request in flight        |                          |
+|     |                                      |          | completes and the next one waits     |                          |
+|     |                                      |          | until req, ack and blocked are all   |                          |
+|     |                                      |          | seen low. A core reset blocks the    |                          |
+|     |                                      |          | core side until it sees req low.     |                          |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------+
 | R6  | A one-cycle core reset reaches the   | medium   | Synchronized core reset stretched to | +test=core_reset (pulse  |
 |     | far slices an edge after the top. A  |          | at least 16 edges, longer than the   | in mid-traffic, block in |

@@ -275,8 +275,8 @@ R1 + 6     credits counted at the top, rast_ready may rise
 =========  ===================================================================
 
 The slices receive the stretched reset through three registered stages
-(launch register, g_pair[1].u_reset_station, slice input register), the same
-for both pairs. After R1, rast_ready rises within 40 edges.
+(launch register, the pair's own g_pair[p].u_reset_station, slice input
+register), the same for both pairs. After R1, rast_ready rises within 40 edges.
 
 hresetn must be released synchronously to hclk, as AHB-Lite requires, so
 that a transfer presented in the first cycle after release is captured.

@@ -38,23 +38,24 @@ hresetn    in     fabric reset, active low, asynchronous at the port
 --------------
 
 rst_n enters through a two-stage synchronizer. A reset pulse must stay low
-across at least one rising edge of its clock to be seen, since no flip-flop
-has an asynchronous reset. Edge R0 is the first clk
+across at least one rising edge of its clock to be seen, since no core
+flip-flop has an asynchronous reset. Edge R0 is the first clk
 edge at which the top's core logic takes its reset values. The synchronized
 reset is stretched so that the core logic stays in reset until at least 16
 edges after the synchronizer releases. Edge R1 is the first edge at which
-the top is out of reset. The slices receive the stretched reset through
+the top is out of reset. R0 is the third clk edge after the first edge that
+samples rst_n low, and R1 the nineteenth after the first edge that samples
+it high. The slices receive the stretched reset through
 registered stages, so their reset ends a few edges after R1.
 
 A core reset alone clears the quad pipeline, the slices' pipelines, every
 credit, any bin command and all configuration registers. The bin depth
-store itself is not cleared. The plane buffer keeps its contents. From R0
-until acceptance reopens:
-
-* rast_ready and bin_load_ready are 0,
-* blend_valid and bin_store_valid are 0,
-* an AHB-Lite access that reaches the core side gets an ERROR response
-  (see 4.3).
+store itself is not cleared. A location that a write-back, load beat or
+clear had not yet written at R0 keeps its old value or takes the new one.
+The plane buffer keeps its contents. From R0 until acceptance reopens,
+rast_ready, bin_load_ready, blend_valid and bin_store_valid are 0. From R0
+until the core side is unblocked (4.3), an AHB-Lite access gets an ERROR
+response.
 
 After R1, rast_ready rises once every slice has granted its first credit,
 within 40 edges of R1. A block presented in the first cycle after R1 is held by
@@ -63,17 +64,24 @@ rast_ready until then. The tag counter restarts at 0.
 2.2 Fabric reset
 ----------------
 
-hresetn enters through a two-stage synchronizer. A fabric reset alone
-returns the AHB-Lite front end to idle with ahb_hreadyout high.
+hresetn clears the front end's two-stage reset synchronizer as soon as it
+falls, and its release passes through both stages. A fabric reset alone
+returns the AHB-Lite front end to idle. From the first hclk edge after
+hresetn falls, the front end passes no request to the crossing, and
+ahb_hreadyout is 1 with ahb_hresp 0 in every data phase except that of an
+address phase presented during the reset (see below). hresetn falling within
+the setup time of an hclk edge acts at that edge or at the next one.
 Configuration and block traffic in the core domain continue unaffected.
 Registers written before the reset keep their values.
 
-An access is performed in full or not at all, never in part. A request that
-is already in the crossing when hresetn asserts is carried on by the
-crossing and performed in full, and its response is dropped. An access that
-had not yet been passed to the crossing is not performed. A later access
-waits with ahb_hreadyout low until the dropped request has ended on both
-sides.
+An access is performed in full or not at all, never in part. A request is
+passed to the crossing at an hclk edge with the address and write data
+sampled at that edge. A request that is already in the crossing when
+hresetn asserts is carried on by the crossing and performed in full, and its
+response is dropped. An access that had not yet been passed to the crossing
+is not performed, so a write whose data phase the reset cuts while it still
+waits for an earlier request to end leaves no trace. A later access waits
+with ahb_hreadyout low until the dropped request has ended on both sides.
 
 The address phase of an access is served when hresetn was sampled high at
 the hclk edge before it, while the rest of the front end may still be held
@@ -87,9 +95,10 @@ gets one wait state and OKAY and has no effect.
 ---------------
 
 The crossing decides every step from the state of its own handshake and
-never from elapsed time, so it works at any ratio of the two clocks. Clock
-periods other than those in the table above change only the number of
-wait states. The testbench runs the AHB-Lite, reset and configuration tests
+never from elapsed time. From rst_n falling until R1, the hclk period must
+be at most eight clk periods. Outside that window either clock may stop for
+any time. Within these limits, clock periods other than those in the table
+above change only the number of wait states. The testbench runs the AHB-Lite, reset and configuration tests
 with clk at 3.0 ns against hclk at 2.5 ns, and with clk at 1.0 ns against
 hclk at 0.8 ns.
 
@@ -114,7 +123,8 @@ protocols require to act at the edge that samples them.
 ---------------------------------
 
 A block is accepted at a clk edge at which rast_valid and rast_ready are
-both 1. rast_ready does not depend on rast_valid in the same cycle.
+both 1. rast_ready does not depend on rast_valid in the same cycle. While
+rast_ready is 0 the rasterizer may change or withdraw its block.
 
 ===============  =====  =====  ===============================================
 Port             Dir    Width  Description
@@ -160,12 +170,14 @@ The mask has the coverage layout: bit 8v + k is 1 when sample k of view v
 was covered and passed the depth test. The tag is the block's acceptance
 number since the last core reset, modulo 256, the same on all four slices.
 A quad with no coverage returns an all-zero mask. blend_mask and blend_tag
-of slice s hold their last values while blend_valid[s] is 0.
+of slice s hold their last values while blend_valid[s] is 0, and a core
+reset sets them to 0 at R0.
 
 The latency of a quad is counted from its acceptance edge A to the edge at
 which its mask is launched from the north output register, so blend_valid[s]
 is first high in the cycle after that edge. It is at most 20 edges when the
-quad is not held by its slice. The planned figures are 14 for slices 2 and 3
+quad is not held by its slice. A quad is not held by its slice when it finds
+the slice's input FIFO empty and is not held at issue. The planned figures are 14 for slices 2 and 3
 and 15 for slices 0 and 1. The input port registers take the block at edge
 A itself, so they add no edge.
 
@@ -181,6 +193,8 @@ bin_load_data      in     256    one quad of one view, 8 samples of 32 bits
 bin_load_layer     in     11     array layer; selects the view
 bin_load_index     in     11     beat index i within the view
 =================  =====  =====  =============================================
+
+A beat stays offered, unchanged, until it is taken.
 
 3.4 Bin store stream (south edge)
 ---------------------------------
@@ -263,7 +277,10 @@ Offset   Name          Access  Reset         Description
 0x00C    LAYER0        RW      0x0000_0000   [10:0] array-layer base, view 0
 0x010    LAYER1        RW      0x0000_0001   [10:0] array-layer base, view 1
 0x014    CLEAR_VALUE   RW      0x00FF_FFFF   D24S8 value written by clear
-0x018    COMMAND       RW      0x0000_0000   [1:0] bin command
+0x018    COMMAND       RW      0x0000_0000   [1:0] bin command: 1 clear, 2 load,
+                                                3 store. Reads the code of the
+                                                pending or running command,
+                                                else 0.
 0x01C    STATUS        RW1C    0x0000_0000   [0] busy (RO), [1] layer_miss
 0x020    BLOCKS        RO      0x0000_0000   blocks accepted since reset
 =======  ============  ======  ============  ===================================
@@ -271,6 +288,10 @@ Offset   Name          Access  Reset         Description
 Unused bits read 0 and ignore writes. Other offsets below 0x800 read 0 and
 ignore writes, with an OKAY response. Writes to BLOCKS and to STATUS bit 0
 are ignored.
+
+A block is counted in BLOCKS from the second clk edge after its acceptance.
+A read takes the count at an edge between its address phase and its
+response.
 
 The compare functions are coded as follows: 0 never, 1 less, 2 equal,
 3 less-equal, 4 greater, 5 not-equal, 6 greater-equal, 7 always. A sample
@@ -305,7 +326,8 @@ bits (units of 1/16 of a depth step).
 -------------
 
 * A transfer with ahb_hsize other than 3'b010, or with ahb_haddr[1:0]
-  other than 0, gets an ERROR response and has no effect.
+  other than 0, gets an ERROR response and has no effect. A size or
+  alignment error is answered after one OKAY wait state.
 * A write of 1, 2 or 3 to COMMAND while a command is pending or running
   gets an ERROR response and has no effect. A write of 0 has no effect.
 * An access that reaches the core side while the core is in reset gets an
@@ -379,7 +401,8 @@ Each bin location is read and written back once per covered quad, and a
 quad's test always sees every earlier quad's write at that location. A
 quad that reads a location whose earlier write is not yet in the SRAMs is
 held until it is. A quad with no coverage in either view reads and writes
-nothing, is never held, and returns an all-zero mask in order.
+nothing, is never held, and returns an all-zero mask in order. A quad
+without coverage takes no bank cycle and does not count in these rates.
 
 Block column bit 0 selects the quad's bank pair. Consecutive blocks that
 alternate bank pairs are accepted at one per cycle, whatever idle cycles
@@ -488,10 +511,15 @@ slice. A load beat is written to its bank at the next edge, so the load
 link needs no flow control. A store request registered by the slice at
 edge r returns its data with store_data_valid at edge r + STORE_LATENCY
 (2). Requests may come every cycle. A clear writes every row of all four
-banks in 256 cycles and then pulses clear_done.
+banks in 256 cycles. clear_done is launched 256 edges after the edge that
+registers cfg_clear.
 
-idle is 1 when the FIFO and every stage are empty, both write buffers are
-empty and no clear, load or store is in progress.
+idle is registered. It is 1 when the FIFO and every stage are empty, both
+write buffers are empty and no clear, load or store is in progress. A load
+beat, store request or cfg_clear may be sent once idle is sampled 1 at an
+edge two or more edges after the edge that took the last quad, and a quad
+may be sent from the edge after the last load beat or store request, or
+after clear_done.
 
 7.4 Bank mapping
 ----------------
@@ -507,28 +535,29 @@ the second.
 The following table gives the outcome wherever two requests can meet on one
 address or resource.
 
-===============================================  ===============================
-Case                                             Outcome
-===============================================  ===============================
-Quad reads a location awaiting write-back        held until the write reaches
-                                                 the SRAMs (5.4)
-Write-back meets a read of its bank pair         write-back goes to the pair's
-                                                 one-entry buffer
-Buffer full, further write-back to that pair     buffer written to the SRAMs,
-                                                 new write-back into the buffer;
-                                                 reads of the pair are held
-Plane write meets setup read of the same entry   write held, then takes a cycle
-                                                 of rast_ready 0 (5.3)
-AHB-Lite access during core reset                ERROR, no effect (4.3)
-AHB-Lite access behind a request cut by hresetn  waits until the cut request
-                                                 has ended (2.2)
-Bin command written under traffic                waits for every earlier block
-                                                 (6)
-Second bin command while one is pending          ERROR, no effect (4.3)
-Load beat layer matches neither base             accepted, dropped, layer_miss
-Load beat layer matches both bases               view 0
-Two load beats to one view and index             the later one is kept
-Configuration write against blocks in flight     later blocks only (5.2)
-Configuration write during a bin command         later commands only (6)
-bin_store_ready low                              beat held, sequence waits
-===============================================  ===============================
+========================================================  ===============================
+Case                                                      Outcome
+========================================================  ===============================
+Quad reads a location awaiting write-back                 held until the write reaches
+                                                          the SRAMs (5.4)
+Write-back meets a read of its bank pair                  write-back goes to the pair's
+                                                          one-entry buffer
+Buffer full, further write-back to that pair              buffer written to the SRAMs,
+                                                          new write-back into the buffer;
+                                                          reads of the pair are held
+Plane write meets setup read of the same entry            write held, then takes a cycle
+                                                          of rast_ready 0 (5.3)
+AHB-Lite access during core reset                         ERROR, no effect (4.3)
+AHB-Lite access behind a request cut by hresetn           waits until the cut request
+                                                          has ended (2.2)
+Bin command written under traffic                         waits for every earlier block
+                                                          (6)
+Second bin command while one is pending                   ERROR, no effect (4.3)
+Load beat layer matches neither base                      accepted, dropped, layer_miss
+Load beat misses while STATUS.layer_miss is written 1     layer_miss stays 1
+Load beat layer matches both bases                        view 0
+Two load beats to one view and index                      the later one is kept
+Configuration write against blocks in flight              later blocks only (5.2)
+Configuration write during a bin command                  later commands only (6)
+bin_store_ready low                                       beat held, sequence waits
+========================================================  ===============================

@@ -117,7 +117,8 @@ stages (launch register, the pair's spine station, slice input register), the
 same number for both pairs. The two pairs' stations carry equal values and
 are marked to be kept, so synthesis does not merge them. Every flip-flop has a
 synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous
-reset.
+reset. The two stages of the fabric reset synchronizer (section 2.4) are the
+only exception, and are left out of the scan chains.
 
 The following table gives the planned sequence. R0 is the first clk edge at
 which the top's core logic takes its reset values and R1 the first edge at
@@ -149,11 +150,15 @@ by the reset (section 7).
 2.4 Fabric reset alone
 ----------------------
 
-hresetn passes a separate two-stage synchronizer, whose first stage drives
-only its second. A fabric reset alone returns the front end to idle with
-ahb_hreadyout high, and the core domain goes on with configuration and block
-traffic. The handshake of section 7 takes no fabric reset, so a request that
-is in the crossing runs to its end and only its response is dropped.
+hresetn clears a separate two-stage reset synchronizer (zrop_sync_reset) as
+soon as it falls, and its release passes both stages, whose first drives only
+its second. The front end therefore starts no request and answers with
+ahb_hreadyout high from the first hclk edge after hresetn falls, while the
+core domain goes on with configuration and block traffic. The handshake of
+section 7 takes no fabric reset, so a request that is in the crossing runs to
+its end and only its response is dropped. The held address and data load at
+every edge at which a request could start, whatever the fabric reset, so
+that req never rises without the address and data of its own edge.
 
 The address phase is captured at every hclk edge, in reset as well, and has
 no reset of its own. A captured transfer is served only if the synchronizer
@@ -255,10 +260,9 @@ Edge  Stage
 
 The bound is 20 cycles from acceptance at the south port to the mask leaving
 the north port. The near pair's mask leaves at edge 15, so five cycles remain
-for stages that timing closure adds. The blend unit samples a mask one edge
-after the north output register, and interface 3.2 and the testbench count to
-that edge (A + 16 for the near pair). By that count four stages can be added
-before a run fails, and timing closure is planned against four. Every stage
+for stages that timing closure adds. Interface 3.2 and the testbench count a
+quad's latency to that edge (A + 15 for the near pair), and timing closure is
+planned against four added stages. Every stage
 added is entered in this table with the edges that it moves.
 
 3.4 Depth arithmetic
@@ -555,8 +559,8 @@ blocked (core side)              to hclk    two stages (zrop_sync)  none
 ===============================  =========  ======================  ==========
 
 The handshake follows these rules. Each step waits for a level of the other
-side, never for a number of cycles, so the handshake holds at any ratio of
-the two clocks.
+side, never for a number of cycles, so the handshake holds at any ratio
+within the limit of interface 2.3.
 
 1. The front end raises req with the address, write flag and data in held
    registers, which stay unchanged until it sees ack high.
@@ -1011,9 +1015,7 @@ top outline                       section 9.1                           235.008 
 channel between pairs             at most 12 um                         8.64 um
 wires across the channel          section 10                            907
 M7 tracks, whole top / spine      235.008 and 41.472 um / 0.064 um      3,672 / 648
-block to mask latency             section 3.3                           15 of 20 cycles,
-                                                                        16 at the blend
-                                                                        unit's edge
+block to mask latency             section 3.3                           15 of 20 cycles
 credit loop and FIFO depth        section 8                             11 edges, 12
 static IR drop                    3% divided between the levels         top 2.0%,
                                                                         slice 1.0%
@@ -1043,10 +1045,10 @@ BUFx2_ASAP7_75t_R and loaded with 10 fF.
 One set of slice port budgets holds for all four instances. Every functional
 slice input except the tied slice_id goes straight to a register, with at most
 buffering between, and each slice output comes straight from a register. The
-first budget gives the top 400 ps of the period on each side (input delay 0.40
-ns, output delay 0.40 ns in func), which is estimated to cover a station
-register and up to 250 um of repeated M7. It is derived again from the top's
-placed timing, and the final figures are to be measured there.
+budget gives the top 350 ps of the period on each side (input delay 350 ps,
+output delay 350 ps in func), which covers a station register and up to 250
+um of repeated M7, as derived in *backnang-zrop integration notes*, section
+10.2.
 
 14 Verification
 ===============
@@ -1065,7 +1067,8 @@ figures::
    FIGURE quad_latency_cycles N
 
 The testbench fails any run in which a quad that its slice did not hold takes
-more than 20 cycles to the blend unit's sampling edge. The faults found in the
+more than 20 cycles to the edge that launches its mask from the north output
+register. The faults found in the
 review of this plan, and the run that covers each, are listed in
 *backnang-zrop design review*.
 
