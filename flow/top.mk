@@ -317,15 +317,17 @@ TOP_MEND_SETUP_MARGIN    := 5
 TOP_MEND_HOLD_TARGET     := 3
 TOP_MEND_SLEW_TARGET     := 310
 TOP_MEND_SLEW_MARGIN     := 25
+TOP_MEND_SLEW_CHECK      := 305
 TOP_MEND_SWAP_SETUP_SLACK := 30
 TOP_MEND_HOLD_BUFFER     := BUFx2_ASAP7_75t_R
 TOP_MEND_MAX_UTILIZATION := 90
 TOP_MEND_NEIGHBOUR_DISTANCE := 0.5
 TOP_MEND_WHOLE_ROUTE     := 1
 TOP_MEND_SLICE_CLOCK_PADS := 16
-# Port registers over 30 ps before the port registers' mean get up to 3
-# pads; repair_timing may rebuffer; hold before the route to 12 ps over the
-# target (flow/top_mend.tcl, runs/top_build8.rst section 4.2)
+# Port registers over 30 ps before their clock's mean register latency get
+# up to 3 pads; repair_timing may rebuffer; hold before the route to 12 ps
+# over the target (flow/top_mend.tcl, runs/top_build8.rst section 4.2). The
+# routed slew pass swaps drivers of nets over 305 ps at any corner.
 TOP_MEND_PORT_EARLY      := 30
 TOP_MEND_PORT_PADS       := 3
 TOP_MEND_PORT_PAD        := BUFx2_ASAP7_75t_R
@@ -348,6 +350,7 @@ top-mend: top-eco
 	    OUTPUT_DB=$(TOP_BUILD)/7_mend.odb OUTPUT_SPEF=$(TOP_BUILD)/7_mend.spef \
 	    MEND_SETUP_MARGIN=$(TOP_MEND_SETUP_MARGIN) MEND_HOLD_TARGET=$(TOP_MEND_HOLD_TARGET) \
 	    MEND_SLEW_TARGET=$(TOP_MEND_SLEW_TARGET) MEND_SLEW_MARGIN=$(TOP_MEND_SLEW_MARGIN) \
+	    MEND_SLEW_CHECK=$(TOP_MEND_SLEW_CHECK) \
 	    MEND_SWAP_SETUP_SLACK=$(TOP_MEND_SWAP_SETUP_SLACK) MEND_HOLD_BUFFER=$(TOP_MEND_HOLD_BUFFER) \
 	    MEND_MAX_UTILIZATION=$(TOP_MEND_MAX_UTILIZATION) MEND_NEIGHBOUR_DISTANCE=$(TOP_MEND_NEIGHBOUR_DISTANCE) MEND_WHOLE_ROUTE=$(TOP_MEND_WHOLE_ROUTE) \
 	    MEND_SLICE_CLOCK_PADS=$(TOP_MEND_SLICE_CLOCK_PADS) MEND_PORT_EARLY=$(TOP_MEND_PORT_EARLY) \

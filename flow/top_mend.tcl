@@ -26,7 +26,7 @@
 #      pins at 507.1 to 542.8 ps against a target of 572.1 ps, 29 to 65 ps
 #      early, which every path from a station into a slice lost;
 #   0b. port register pads: port registers clocked more than MEND_PORT_EARLY
-#      ps before the port registers' mean get pad buffers ahead of their
+#      ps before their clock's mean register latency get pad buffers ahead of their
 #      clock pins (below);
 #   1. repair_design: repeaters on the hops over the slew limits, slice pins
 #      included;
@@ -440,14 +440,15 @@ if {$::env(MEND_SLICE_CLOCK_PADS) > 0} {
 }
 
 # 0b. Port registers' clock pads. Sign-off holds every register on a port
-# path within 50 ps of their mean clock arrival at each corner. On the eighth
-# build it read 57.6 ps at SS and 63.6 ps at FF; the skew stage's timing had
-# u_mask_return's blend_valid registers 50 to 60 ps before the mean, on leaf
-# drivers of the R flavour already, so that no slower flavour was left for
-# them (runs/top_build8.rst section 4.2). Each port register whose clock
-# arrives (late, first timing corner) more than MEND_PORT_EARLY ps before the
-# mean gets pad buffers (MEND_PORT_PAD) ahead of its clock pin, beside it,
-# until it is within MEND_PORT_EARLY / 2 ps of the mean, at most
+# path within 50 ps of its clock's mean register latency at each corner,
+# each latency taken midway between early and late over every register of
+# the clock (::clock_arrival in /opt/signoff/sdc.tcl, which the SDC
+# sources). The ninth build padded against the port registers' own mean of
+# late arrivals, about 40 ps after that reference at SS, and sign-off then
+# read 183 port registers over 50 ps late (runs/top_build9.rst). Each port
+# register more than MEND_PORT_EARLY ps before the reference at the first
+# timing corner gets pad buffers (MEND_PORT_PAD) ahead of its clock pin,
+# beside it, until it is within MEND_PORT_EARLY / 2 ps, at most
 # MEND_PORT_PADS of them.
 proc port_register_pins {} {
   set clocked [dict create]
@@ -471,29 +472,44 @@ proc port_register_pins {} {
   }
   return [dict keys $pins]
 }
-proc port_mean {pins} {
-  set sum 0.0
-  foreach name $pins {
-    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
+
+# The clock's mean register latency (ps) at one corner
+proc clock_mean_latency {corner} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  return [expr {[dict get $means $corner] * 1e12}]
 }
+
+# A register's latency (ps) at one corner, midway between early and late
+proc register_latency {pin_name corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  return [expr {[dict get $found clk $corner] * 1e12}]
+}
+
 if {$::env(MEND_PORT_PADS) > 0} {
+  set port_corner [lindex $::env(TIMING_CORNERS) 0]
   set port_pins [port_register_pins]
-  set mean [port_mean $port_pins]
+  set reference [clock_mean_latency $port_corner]
   set early $::env(MEND_PORT_EARLY)
   set port_pad_master [[ord::get_db] findMaster $::env(MEND_PORT_PAD)]
   set padded_registers 0
   set port_pads 0
+  set offsets {}
+  foreach name $port_pins {
+    lappend offsets [expr {[register_latency $name $port_corner] - $reference}]
+  }
+  report_summary [format "mend port clock: %d port registers %.1f to %.1f ps from the mean of %.1f ps at %s" \
+    [llength $port_pins] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $reference $port_corner]
   foreach name $port_pins {
     set pin [get_pins $name]
-    set start [get_property $pin arrival_max_rise]
-    if {$start >= $mean - $early} continue
+    set start [register_latency $name $port_corner]
+    if {$start >= $reference - $early} continue
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     set pads 0
-    while {[get_property $pin arrival_max_rise] < $mean - $early / 2.0 && $pads < $::env(MEND_PORT_PADS)} {
+    while {[register_latency $name $port_corner] < $reference - $early / 2.0 && $pads < $::env(MEND_PORT_PADS)} {
       set next_net [odb::dbNet_create $block mend_port_pad_${port_pads}_clk]
       $next_net setSigType CLOCK
       set buffer [odb::dbInst_create $block $port_pad_master mend_port_pad_${port_pads}_clkbuf]
@@ -509,10 +525,14 @@ if {$::env(MEND_PORT_PADS) > 0} {
     }
     incr padded_registers
     report_summary [format "mend port clock: %s %.1f to %.1f ps with %d pads, mean %.1f ps" \
-      $name $start [get_property $pin arrival_max_rise] $pads $mean]
+      $name $start [register_latency $name $port_corner] $pads $reference]
   }
-  report_summary [format "mend port clock: %d pads on %d of %d port registers, mean %.1f to %.1f ps" \
-    $port_pads $padded_registers [llength $port_pins] $mean [port_mean $port_pins]]
+  set offsets {}
+  foreach name $port_pins {
+    lappend offsets [expr {[register_latency $name $port_corner] - $reference}]
+  }
+  report_summary [format "mend port clock: %d pads on %d of %d port registers, now %.1f to %.1f ps from the mean" \
+    $port_pads $padded_registers [llength $port_pins] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   corner_timing_summary "mend port clock"
 }
 
@@ -810,6 +830,11 @@ slice_clock_report "mend routed slice clock"
 setup_flavour_pass "mend routed setup flavour"
 corner_timing_summary "mend routed setup"
 unset_case_analysis [get_ports scan_en]
+# The ninth build's sign-off read 8 pins at FF up to 2.8 ps over the
+# Liberty's 320 ps that this session's own extraction had under it, so the
+# routed pass swaps the drivers of every net over MEND_SLEW_CHECK ps at any
+# loaded corner.
+set_max_transition $::env(MEND_SLEW_CHECK) [current_design]
 slew_flavour_pass "mend routed slew flavour"
 hold_flavour_pass "mend routed hold flavour"
 hold_summary "mend"

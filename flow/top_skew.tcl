@@ -165,8 +165,13 @@ report_summary "skew: $kept clock gates' buffers to a slower flavour"
 # ----------------------------------------------------------------------------
 # Port registers' clock spread
 # ----------------------------------------------------------------------------
-# Sign-off holds every register on a port path within 50 ps of their mean
-# clock latency at every corner. The seventh build's mended top had two
+# Sign-off holds every register on a port path within 50 ps of its clock's
+# mean register latency at every corner, each latency taken midway between
+# early and late over every register of the clock (::clock_arrival in
+# /opt/signoff/sdc.tcl, which the SDC sources); this pass measures the same
+# way at the first timing corner, the mean once a round. Up to the ninth
+# build it took the port registers' own mean of late arrivals, about 40 ps
+# after that reference. The seventh build's mended top had two
 # u_store_sequencer registers 53.0 ps over the mean at SS, which this
 # stage's own timing on the flow's extraction read as 44.1 ps; hence a
 # target (SKEW_PORT_SPREAD) well under 50 ps. A register over
@@ -214,15 +219,22 @@ proc port_register_pins {} {
   return [dict keys $pins]
 }
 
+# The clock's mean register latency (ps) at one corner
+proc clock_mean_latency {corner_name} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  return [expr {[dict get $means $corner_name] * 1e12}]
+}
+
 # {worst deviation, name, deviation by pin} over the port registers at one
-# corner
-proc port_spread {pins corner_name} {
+# corner, against the clock's mean register latency
+proc port_spread {pins corner_name mean} {
+  sta::worst_slack_cmd max
   set latencies [dict create]
   foreach name $pins {
-    set pin [get_pins $name]
-    dict set latencies $name [get_property $pin arrival_max_rise]
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise]
+    dict set latencies $name [expr {[dict get $found clk $corner_name] * 1e12}]
   }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
   set worst 0
   set worst_name ""
   set deviations [dict create]
@@ -278,13 +290,15 @@ proc driver_clock_pins {driver} {
 
 set port_pins [port_register_pins]
 set corner_name [lindex $::env(TIMING_CORNERS) 0]
-lassign [port_spread $port_pins $corner_name] worst_start worst_name deviations
-report_summary [format "skew ports: %d port registers, worst %.1f ps from the mean at %s (%s)" \
-  [llength $port_pins] $worst_start $corner_name $worst_name]
+set mean [clock_mean_latency $corner_name]
+lassign [port_spread $port_pins $corner_name $mean] worst_start worst_name deviations
+report_summary [format "skew ports: %d port registers, worst %.1f ps from the mean of %.1f ps at %s (%s)" \
+  [llength $port_pins] $worst_start $mean $corner_name $worst_name]
 set trimmed 0
 set tried [dict create]
 for {set round 0} {$round < 8} {incr round} {
-  lassign [port_spread $port_pins $corner_name] worst worst_name deviations
+  set mean [clock_mean_latency $corner_name]
+  lassign [port_spread $port_pins $corner_name $mean] worst worst_name deviations
   set changed 0
   dict for {name deviation} $deviations {
     if {abs($deviation) <= $::env(SKEW_PORT_SPREAD)} continue
@@ -304,7 +318,7 @@ for {set round 0} {$round < 8} {incr round} {
     }]
     set own_before [tcl::mathfunc::max 0.0 {*}[lmap pin $own_pins {expr {abs([dict get $deviations $pin])}}]]
     $driver swapMaster $other
-    lassign [port_spread $port_pins $corner_name] worst_after worst_after_name deviations_after
+    lassign [port_spread $port_pins $corner_name $mean] worst_after worst_after_name deviations_after
     set own_after [tcl::mathfunc::max 0.0 {*}[lmap pin $own_pins {expr {abs([dict get $deviations_after $pin])}}]]
     set setup_after [sta::worst_slack -corner $corner_name -max]
     set hold_after [worst_hold]
@@ -323,7 +337,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   if {$changed == 0} break
 }
-lassign [port_spread $port_pins $corner_name] worst_end worst_name
+lassign [port_spread $port_pins $corner_name [clock_mean_latency $corner_name]] worst_end worst_name
 report_summary [format "skew ports: %d clock drivers swapped, worst %.1f to %.1f ps from the mean at %s (%s)" \
   $trimmed $worst_start $worst_end $corner_name $worst_name]
 
