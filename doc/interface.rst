@@ -417,7 +417,10 @@ plan states the measured rate of such a stream.
 A bin command is written to COMMAND. From the edge at which the write takes
 effect, rast_ready is 0 and STATUS.busy is 1. The command starts once every
 block accepted before it has returned its four masks and every slice has
-finished its write-backs. Blocks accepted before the command are tested
+finished its write-backs. It starts at most 9 clk edges after the later of
+the edge at which the write takes effect and the launch of the last mask of
+an earlier block. The start is the first cleared row, bin_load_ready rising
+or the first store request. Blocks accepted before the command are tested
 against the bin as it was before the command. When the command ends,
 STATUS.busy falls, COMMAND reads 0 and acceptance reopens.
 

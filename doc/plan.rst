@@ -361,21 +361,26 @@ behind a held quad because issue is in order.
 A location can be read again four edges after its previous read at the
 earliest, when the write-back at E + 3 goes straight to the SRAMs. Each slice
 sees one quad of each block, and its quad rate is therefore also the block
-rate. The following table gives the planned rate of each kind of stream and
-the run that measures it.
+rate. The following table gives the rate of each kind of stream at the
+default LANES = 16 and at LANES = 8, in quads per cycle, with the testbench
+run that measures it (figures in blocks per 1,000 cycles).
 
-+-----------------------------------------+-----------+---------------------------+
-| Stream in one slice                     | Planned   | Measured                  |
-+=========================================+===========+===========================+
-| consecutive quads alternate bank pairs, | 1 / cycle | to be measured (workload) |
-| with any idle cycles                    |           |                           |
-+-----------------------------------------+-----------+---------------------------+
-| consecutive quads in one bank pair      | 1 / 2     | to be measured (workload) |
-+-----------------------------------------+-----------+---------------------------+
-| two locations in turn (L0, L1, L0, L1)  | 1 / 2     | to be measured (overdraw) |
-+-----------------------------------------+-----------+---------------------------+
-| one location repeated                   | 1 / 4     | to be measured (overdraw) |
-+-----------------------------------------+-----------+---------------------------+
++-----------------------------------------+-------------+-----------+----------------------------------+
+| Stream in one slice                     | LANES = 16  | LANES = 8 | Measured at 16 and 8             |
++=========================================+=============+===========+==================================+
+| consecutive quads alternate bank pairs, | 1 / cycle   | 1 / 2     | 1,000 and 500 (workload), 1,000  |
+| with any idle cycles                    |             |           | and 531 (review_rate, idle gaps) |
++-----------------------------------------+-------------+-----------+----------------------------------+
+| consecutive quads in one bank pair      | 1 / 2       | 1 / 2     | 500 and 500 (workload)           |
++-----------------------------------------+-------------+-----------+----------------------------------+
+| two locations in turn (L0, L1, L0, L1)  | 1 / 2       | 2 / 5     | 506 and 400 (review_rate)        |
++-----------------------------------------+-------------+-----------+----------------------------------+
+| one location repeated                   | 1 / 4       | 1 / 5     | 250 and 200 (review_rate)        |
++-----------------------------------------+-------------+-----------+----------------------------------+
+
+The LANES = 8 figures come from the same runs on a copy of the RTL whose
+slice has LANES = 8, where every mask is correct and the latency check fails
+(up to 30 edges), since the slice is never built that way.
 
 One quad per cycle is 1,000 blocks per 1,000 cycles. A rotation over four or
 more locations in alternating pairs runs at full rate, because each location
