@@ -74,9 +74,10 @@ the setup time of an hclk edge acts at that edge or at the next one.
 Configuration and block traffic in the core domain continue unaffected.
 Registers written before the reset keep their values.
 
-An access is performed in full or not at all, never in part. A request is
-passed to the crossing at an hclk edge with the address and write data
-sampled at that edge. A request that is already in the crossing when
+An access is performed in full or not at all, never in part. The front end
+samples a request's address and write data at one hclk edge and passes the
+request to the crossing at the next edge if it is still out of reset then.
+A request that is already in the crossing when
 hresetn asserts is carried on by the crossing and performed in full, and its
 response is dropped. An access that had not yet been passed to the crossing
 is not performed, so a write whose data phase the reset cuts while it still
@@ -96,7 +97,7 @@ gets one wait state and OKAY and has no effect.
 
 The crossing decides every step from the state of its own handshake and
 never from elapsed time. From rst_n falling until R1, the hclk period must
-be at most eight clk periods. Outside that window either clock may stop for
+be at most seven clk periods. Outside that window either clock may stop for
 any time. Within these limits, clock periods other than those in the table
 above change only the number of wait states. The testbench runs the AHB-Lite, reset and configuration tests
 with clk at 3.0 ns against hclk at 2.5 ns, and with clk at 1.0 ns against
@@ -337,8 +338,9 @@ bits (units of 1/16 of a depth step).
   reset (plan, section 7).
 * An access that is in the crossing when a core reset takes effect gets an
   ERROR response. It is performed in full or not at all. A register write
-  cut this way leaves no trace, because the reset clears the registers, but
-  a plane buffer write may have been performed.
+  cut this way leaves no register changed, because the reset clears the
+  registers, but a plane buffer write may have been performed, and a
+  command may have started (2.1).
 * Every other transfer gets OKAY.
 
 An ERROR takes two cycles: ahb_hreadyout 0 with ahb_hresp 1, then

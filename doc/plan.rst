@@ -156,9 +156,11 @@ its second. The front end therefore starts no request and answers with
 ahb_hreadyout high from the first hclk edge after hresetn falls, while the
 core domain goes on with configuration and block traffic. The handshake of
 section 7 takes no fabric reset, so a request that is in the crossing runs to
-its end and only its response is dropped. The held address and data load at
-every edge at which a request could start, whatever the fabric reset, so
-that req never rises without the address and data of its own edge.
+its end and only its response is dropped. The held address and data are
+loaded at one edge, whatever the fabric reset, and req rises at the next
+edge only if the front end is still out of reset. A master that sees
+hresetn before the front end does may already drive other write data at the
+loading edge, and the front end then sees the reset by the next edge.
 
 The address phase is captured at every hclk edge, in reset as well, and has
 no reset of its own. A captured transfer is served only if the synchronizer
@@ -567,8 +569,9 @@ The handshake follows these rules. Each step waits for a level of the other
 side, never for a number of cycles, so the handshake holds at any ratio
 within the limit of interface 2.3.
 
-1. The front end raises req with the address, write flag and data in held
-   registers, which stay unchanged until it sees ack high.
+1. The front end loads the address, write flag and data into held
+   registers and raises req at the next hclk edge. The held registers stay
+   unchanged until it sees ack high.
 2. The core side detects req rising and performs the access once. It then
    raises ack with the read data and response, which stay unchanged while
    ack is high, and lowers ack when req falls.

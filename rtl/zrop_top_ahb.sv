@@ -30,6 +30,7 @@ module zrop_top_ahb (
 
   typedef enum logic [1:0] {
     STATE_IDLE,
+    STATE_LOAD,
     STATE_REQUEST,
     STATE_ERROR
   } state_t;
@@ -71,6 +72,8 @@ module zrop_top_ahb (
   logic        handshake_free;
   logic        start_error;
   logic        start_ready;
+  logic        start_load;
+  logic        load_error;
   logic        start_request;
   logic        request_error;
   logic        request_done;
@@ -89,7 +92,7 @@ module zrop_top_ahb (
   always_ff @(posedge hclk) begin
     if (transfer)
       held <= 1'b1;
-    else if (!fabric_rst_n | start_error | start_request)
+    else if (!fabric_rst_n | start_error | start_load)
       held <= 1'b0;
   end
 
@@ -114,11 +117,17 @@ module zrop_top_ahb (
   // --------------------------------------------------------------------------
   // A new request waits until the core side has seen the last one end.
   // fabric_rst_n falls as soon as hresetn falls (zrop_sync_reset), so from
-  // the first hclk edge after that no request or error is started.
+  // the first hclk edge after that no request or error is started. The held
+  // request is loaded at one edge and req rises at the next only if the
+  // front end is still out of reset. A master that sees hresetn before the
+  // front end does may already drive other data at the loading edge, and
+  // the front end then sees the reset by the next one.
   assign handshake_free = !cross_req & !ack_seen & !blocked_seen;
   assign start_error    = fabric_rst_n & (state == STATE_IDLE) & held & (capture_bad | blocked_seen);
   assign start_ready    = (state == STATE_IDLE) & held & !capture_bad & handshake_free;
-  assign start_request  = fabric_rst_n & start_ready;
+  assign start_load     = fabric_rst_n & start_ready;
+  assign load_error     = (state == STATE_LOAD) & blocked_seen;
+  assign start_request  = fabric_rst_n & (state == STATE_LOAD) & !blocked_seen;
   assign request_error  = (state == STATE_REQUEST) & blocked_seen;
   assign request_done   = (state == STATE_REQUEST) & !blocked_seen & ack_seen;
 
@@ -136,7 +145,16 @@ module zrop_top_ahb (
           end else if (start_error) begin
             state         <= STATE_ERROR;
             ahb_hresp     <= 1'b1;
-          end else if (start_request) begin
+          end else if (start_load) begin
+            state         <= STATE_LOAD;
+          end
+        end
+
+        STATE_LOAD: begin
+          if (load_error) begin
+            state         <= STATE_ERROR;
+            ahb_hresp     <= 1'b1;
+          end else begin
             state         <= STATE_REQUEST;
           end
         end
@@ -187,9 +205,8 @@ module zrop_top_ahb (
 
   // No reset: the core reads these only while req is high. They load
   // whenever a request could start, without regard to the fabric reset,
-  // which the core never sees while the handshake is free. An edge at which
-  // hresetn falls may then see fabric_rst_n in either state at cross_req,
-  // but cross_req never rises without the address and data of that edge.
+  // since the core never reads them while the handshake is free, and req
+  // rises at the next edge with them in place.
   zrop_clock_gate u_request_gate (
     .clk       (hclk),
     .enable    (start_ready),
