@@ -1225,11 +1225,166 @@ package zrop_tests;
       #0.1;
     endtask
 
+    // Bus data during hresetn, on the edge `count` after it fell
+    function logic [31:0] reset_data(logic [31:0] first, int count);
+      return first + 32'(count % 3);
+    endfunction
+
+    // A LAYER0 write, then a write to `address` whose address phase follows
+    // `gap` idle cycles after it, at once when gap is 0. hresetn falls `fall`
+    // of a period into the second write's first data-phase cycle and stays
+    // low across `low_edges` edges while the bus carries other data, which
+    // must never be written. The fall stays ahead of the falling edge, where
+    // the bench's interconnect samples hresetn.
+    task automatic write_cut_in_first_data_cycle(logic [11:0] address, logic [31:0] data,
+                                                 logic [31:0] reset_first, int gap,
+                                                 int low_edges, real fall);
+      logic [31:0] old_value;
+      logic [31:0] layer_value;
+      logic [31:0] read_data;
+      int          waits;
+
+      old_value   = io.model.read_register(address);
+      layer_value = 32'h0000_0100 + 32'(io.rng.below(256));
+      io.model.begin_write(ADDR_LAYER0, layer_value);
+
+      // LAYER0 address phase
+      @(negedge io.hclk);
+      io.ahb_hsel   = 1'b1;
+      io.ahb_haddr  = ADDR_LAYER0;
+      io.ahb_htrans = 2'b10;
+      io.ahb_hwrite = 1'b1;
+      io.ahb_hsize  = 3'b010;
+      while (!bus_ready())
+        @(negedge io.hclk);
+
+      // LAYER0 data phase, under the second address phase when no gap
+      @(negedge io.hclk);
+      io.ahb_hwdata = layer_value;
+      if (gap == 0)
+        io.ahb_haddr = address;
+      else
+        ahb_idle_bus();
+      waits = 0;
+      while (!io.ahb_hreadyout && waits < AHB_WAIT_LIMIT) begin
+        @(negedge io.hclk);
+        waits++;
+      end
+      if (!io.ahb_hreadyout || io.ahb_hresp)
+        io.model.fail($sformatf("LAYER0 write ahead of %03h: hreadyout %b hresp %b", address,
+                                io.ahb_hreadyout, io.ahb_hresp));
+      @(posedge io.hclk);
+      #0.1;
+      io.model.complete_write(1'b1);
+
+      // Second address phase after the gap
+      if (gap > 0) begin
+        fabric_cycles(gap);
+        io.ahb_hsel   = 1'b1;
+        io.ahb_haddr  = address;
+        io.ahb_htrans = 2'b10;
+        io.ahb_hwrite = 1'b1;
+        io.ahb_hsize  = 3'b010;
+        @(posedge io.hclk);
+        #0.1;
+      end
+      io.model.begin_write(address, data);
+      ahb_idle_bus();
+      io.ahb_hwdata = data;
+
+      // hresetn falls while the second write waits
+      #(io.hclk_period_ns * fall - 0.1);
+      if (io.ahb_hreadyout)
+        io.model.fail($sformatf("write to %03h answered without a wait state", address));
+      io.hresetn    = 1'b0;
+      io.ahb_hwdata = reset_data(reset_first, 0);
+      for (int count = 1; count <= low_edges; count++) begin
+        @(posedge io.hclk);
+        #0.1;
+        io.ahb_hwdata = reset_data(reset_first, count);
+      end
+      #(io.hclk_period_ns * HRESETN_DELAY - 0.1);
+      io.hresetn = 1'b1;
+
+      // Old value or the written one, never the bus data during reset
+      first_transfer_after_fabric_reset(1'b0, address, '0, 0, read_data);
+      if (read_data !== old_value)
+        io.model.fail($sformatf("write of %08h to %03h, %0d idle cycles after LAYER0, cut by hresetn low across %0d edges: reads %08h, expected %08h",
+                                data, address, gap, low_edges, read_data, old_value));
+      io.model.complete_write(read_data === data);
+      if (read_data !== data)
+        io.model.write_register(address, read_data);
+      reg_check(ADDR_STATUS);
+      reg_check(ADDR_COMMAND);
+    endtask
+
+    // hresetn low across exactly one edge in a write's first data-phase
+    // cycle. The decoder is reset as well and offers hready high while the
+    // master drives IDLE, and the IDLE taken at the first edge with hresetn
+    // high must get a zero-wait OKAY.
+    task automatic idle_after_one_edge_reset(logic [11:0] address, logic [31:0] data, real fall,
+                                             real rise);
+      logic [31:0] old_value;
+      logic [31:0] read_data;
+
+      old_value = io.model.read_register(address);
+      @(negedge io.hclk);
+      io.ahb_hsel   = 1'b1;
+      io.ahb_haddr  = address;
+      io.ahb_htrans = 2'b10;
+      io.ahb_hwrite = 1'b1;
+      io.ahb_hsize  = 3'b010;
+      while (!bus_ready())
+        @(negedge io.hclk);
+
+      // Write's address phase taken, IDLE behind it
+      @(posedge io.hclk);
+      #0.1;
+      io.ahb_htrans = 2'b00;
+      io.ahb_hwrite = 1'b0;
+      io.ahb_hwdata = data;
+      #(io.hclk_period_ns * fall - 0.1);
+      io.hresetn            = 1'b0;
+      io.ahb_hwdata         = 32'hBAD0_0006;
+      io.other_slave_active = 1'b1;
+      io.other_slave_ready  = 1'b1;
+
+      // Low across one edge only
+      @(posedge io.hclk);
+      #(io.hclk_period_ns * rise);
+      io.hresetn = 1'b1;
+
+      // IDLE's data phase
+      @(posedge io.hclk);
+      #0.1;
+      io.other_slave_active = 1'b0;
+      for (int probe = 0; probe < 2; probe++) begin
+        #(io.hclk_period_ns * 0.4);
+        if (!io.ahb_hreadyout || io.ahb_hresp)
+          io.model.fail($sformatf("IDLE after a one-edge hresetn: hreadyout %b hresp %b at %0t",
+                                  io.ahb_hreadyout, io.ahb_hresp, $time));
+      end
+      @(posedge io.hclk);
+      #0.1;
+      ahb_idle_bus();
+
+      reg_read(address, read_data);
+      if (read_data !== old_value && read_data !== data)
+        io.model.fail($sformatf("write of %08h to %03h cut by a one-edge hresetn left %08h",
+                                data, address, read_data));
+      io.model.write_register(address, read_data);
+    endtask
+
     task automatic run_fabric_reset();
+      localparam logic [11:0] PLANE_NINE = 12'h800 + 12'd288;
       logic [31:0] data;
       logic [31:0] old_value;
       logic [31:0] value;
       logic [11:0] address;
+      logic [11:0] registers [3];
+      int          gaps [3];
+      int          step;
+      real         fall;
 
       reg_write(ADDR_COMPARE, CMP_LESS_EQUAL);
       for (int p = 0; p < 4; p++)
@@ -1388,6 +1543,42 @@ package zrop_tests;
       end
       reg_check(12'h800 + 12'd88);
       reg_check(ADDR_CLEAR_VALUE);
+      drain();
+
+      // Known contents for the plane words below
+      for (int word = 0; word < 8; word++)
+        reg_write(PLANE_NINE + 12'(4 * word), 32'h0A00_0000 + word);
+
+      // IDLE after a one-edge fabric reset
+      for (step = 0; step < 4; step++) begin
+        idle_after_one_edge_reset(ADDR_LAYER1, 32'h0000_0400 + step, 0.16 + 0.24 * (step % 2),
+                                  0.16 + 0.54 * (step / 2));
+        idle_after_one_edge_reset(PLANE_NINE + 12'd24, 32'h0B00_0000 + step,
+                                  0.16 + 0.24 * (step / 2), 0.16 + 0.54 * (step % 2));
+      end
+
+      // Writes cut in their first data-phase cycle, with filler blocks
+      // running. The filler has no coverage, because masks cannot tell an
+      // offset written under traffic from the old one.
+      registers      = '{ADDR_OFFSET0, ADDR_OFFSET1, ADDR_CLEAR_VALUE};
+      io.filler_prim = 6'd1;
+      io.filler_cov  = '0;
+      io.filler_on   = 1'b1;
+      gaps = '{0, 2, 12};
+      foreach (gaps[g])
+        for (int low_edges = 1; low_edges <= 4; low_edges++)
+          for (int late = 0; late < 2; late++) begin
+            step = 8 * g + 2 * low_edges + late;
+            fall = 0.2 + 0.2 * late;
+            write_cut_in_first_data_cycle(registers[step % 3], 32'h0000_0040 - 32'(step),
+                                          32'hBAD0_0006 + 32'(16 * step), gaps[g], low_edges, fall);
+            write_cut_in_first_data_cycle(PLANE_NINE + 12'(4 * (step % 8)), 32'h0F00_0000 + step,
+                                          32'hBAD0_0006 + 32'(16 * step), gaps[g], low_edges, fall);
+            write_cut_in_first_data_cycle(ADDR_COMMAND, 32'h0000_0000, 32'(COMMAND_CLEAR), gaps[g],
+                                          low_edges, fall);
+          end
+      io.filler_on = 1'b0;
+
       drain();
       store_bin(90);
     endtask
