@@ -11,6 +11,7 @@ include flow/top.mk
 include model/model.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/crossing.mk
 
 .PHONY: help
 help:

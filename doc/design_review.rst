@@ -14,7 +14,10 @@ the requirements and the plan alone, by working concrete cases through it and
 recomputing its budgets. A first review found R1 to R11, and a second review
 of the same plan found S1 to S5. Every finding below held for the plan. Each
 is fixed in the specification except R2, where the requirements decide the
-behaviour.
+behaviour. C1 to C3 come from a review of the crossing after its fabric
+reset was made to assert at once, with resets of one domain swept across
+every phase of an access and the slowest allowed hclk. That review's
+sweeps are kept as make crossing-review.
 
 The following table gives each finding with the run or check that covers it.
 A +test= entry names a run of the top-level testbench, and the pipeline model
@@ -52,7 +55,7 @@ is the Murphi model of the slice's read-modify-write pipeline described in
 |     | read clears req and the ack          |          | fabric reset. req, the ack and       | (pulse during a read and |
 |     | synchronizer while ack is still      |          | blocked synchronizers and the held   | during a write, access   |
 |     | high. The next access then completes |          | address and data take no fabric      | in the next cycle)       |
-|     | on the stale ack with old data.      |          | reset, so a request in flight        |                          |
+|     | on the stale ack with old data.      |          | reset, so a request in flight        | make crossing-review     |
 |     |                                      |          | completes and the next one waits     |                          |
 |     |                                      |          | until req, ack and blocked are all   |                          |
 |     |                                      |          | seen low. A core reset blocks the    |                          |
@@ -113,7 +116,7 @@ is the Murphi model of the slice's read-modify-write pipeline described in
 |     | hresetn starts a write at the second |          | while the hresetn synchronizer       | (transfer in the first   |
 |     | hclk edge, while the front end is    |          | releases, and a captured access is   | cycle after hresetn      |
 |     | still in reset with ahb_hreadyout    |          | held with ahb_hreadyout low until    | rises)                   |
-|     | high. The write is accepted and      |          | the front end can serve it.          |                          |
+|     | high. The write is accepted and      |          | the front end can serve it.          | make crossing-review     |
 |     | lost.                                |          |                                      |                          |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------+
 | S4  | A sample depth of 0xFFFFF0 with an   | medium   | Fixed-point formats stated, 44-bit   | +test=overflow           |
@@ -129,6 +132,30 @@ is the Murphi model of the slice's read-modify-write pipeline described in
 |     | update is lost, which shows only     |          | only when its own write reaches the  |                          |
 |     | when the location is tested again or |          | SRAMs.                               |                          |
 |     | stored.                              |          |                                      |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| C1  | A master that sees hresetn 0.4 ns    | high     | The held address and data are loaded | make crossing-review     |
+|     | before the front end's flops, at the |          | at one hclk edge, and req rises at   | (master 0.1 ns, 0.4 ns   |
+|     | hclk edge that raises req, already   |          | the next only if fabric_rst_n is     | and 0.85 hclk periods    |
+|     | drives its reset-time HWDATA. The    |          | still high (one more wait state).    | ahead, four ratios),     |
+|     | core writes that data instead of the |          |                                      | +test=fabric_reset       |
+|     | transfer's own.                      |          |                                      |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| C2  | With hclk at 8 clk periods and the   | medium   | From rst_n falling until R1 the hclk | make crossing-review     |
+|     | req and blocked paths at 1.0 ns, or  |          | period must be at most seven clk     | (core reset at hclk 7.0  |
+|     | at 9 with no path delay, req rises   |          | periods (interface 2.3).             | ns with 1.0 ns paths)    |
+|     | while blocked is only in the first   |          |                                      |                          |
+|     | stage of the front end's             |          |                                      |                          |
+|     | synchronizer and reaches the core    |          |                                      |                          |
+|     | just after R1. The core unblocks on  |          |                                      |                          |
+|     | the low req it sampled at R1 and     |          |                                      |                          |
+|     | performs the write, and the front    |          |                                      |                          |
+|     | end answers ERROR.                   |          |                                      |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| C3  | A master that sees hresetn more than | low      | None in the RTL, which can act on    | make crossing-review     |
+|     | one hclk period before the front end |          | hresetn only at its own edges. The   | (skews up to 0.85 hclk   |
+|     | drives its reset-time HWDATA at both |          | skew must stay under one hclk period | periods)                 |
+|     | the loading edge and the req edge,   |          | (interface 2.2).                     |                          |
+|     | and the core writes that data.       |          |                                      |                          |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------+
 
 

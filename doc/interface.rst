@@ -70,7 +70,9 @@ returns the AHB-Lite front end to idle. From the first hclk edge after
 hresetn falls, the front end passes no request to the crossing, and
 ahb_hreadyout is 1 with ahb_hresp 0 in every data phase except that of an
 address phase presented during the reset (see below). hresetn falling within
-the setup time of an hclk edge acts at that edge or at the next one.
+the setup time of an hclk edge acts at that edge or at the next one. The
+master must not see hresetn fall more than one hclk period before the front
+end does.
 Configuration and block traffic in the core domain continue unaffected.
 Registers written before the reset keep their values.
 

@@ -1,0 +1,7 @@
+# ============================================================================
+# crossing.mk : reset sweeps across the AHB-Lite crossing
+# ============================================================================
+
+.PHONY: crossing-review
+crossing-review:
+	bash scripts/crossing_review.sh
