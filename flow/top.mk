@@ -142,11 +142,11 @@ TOP_LYT        := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TOP_SLICE_GDS  := $(SLICE_BUILD)/6_final.gds
 
 # The top's OpenROAD runs take eight threads whatever THREADS says. The
-# detailed route and the ECO (which routes the whole top again) run alone,
-# after the slice's, and take twelve; beside the top's sign-off the ECO was
-# stopped by the out-of-memory killer at 26 GB.
+# detailed route, the ECO and the mend each route the whole top and run
+# alone, after the slice's, on all fifteen cores; beside the top's sign-off
+# the ECO was stopped by the out-of-memory killer at 26 GB.
 TOP_THREADS       := 8
-TOP_ROUTE_THREADS := 12
+TOP_ROUTE_THREADS := 15
 TOP_OPENROAD_RUN := $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
 
 TOP_BASE_ENV := DESIGN=$(TOP) THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=flow SLICE=$(SLICE) \
