@@ -257,8 +257,9 @@ them. The simulation has no delays, so glitch power is not included.
 ------------
 
 Each reset is asynchronous at its port, active low, and enters through a
-two-stage synchronizer. It must stay low across at least one rising edge of
-its clock. The following table gives the core reset sequence, where R0 is
+two-stage synchronizer. hresetn clears its synchronizer at once, and rst_n
+is sampled by its own. Each must stay low across at least one rising edge
+of its clock. The following table gives the core reset sequence, where R0 is
 the first clk edge at which the top's core logic takes its reset values and
 R1 the first at which it is out of reset (planned edges, from the design
 plan's section 2.3).
@@ -308,7 +309,10 @@ sections 2.1 and 2.2.
 8 Scan
 ======
 
-Every flip-flop is scanned, with SDFHx1 flops whose only output is QN. The
+Every flip-flop is scanned, with SDFHx1 flops whose only output is QN,
+except the two stages of the fabric reset synchronizer, which hresetn
+clears asynchronously and no ASAP7 scan flop can hold. hresetn must be high
+in scan shift and capture, so that they stay at 1. The
 ports are scan_en, scan_in[12:0] and scan_out[12:0] on the west edge. Chains
 stay within one clock domain and need no lockup latch. The following table
 gives the 13 chains.

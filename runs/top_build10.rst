@@ -1,0 +1,121 @@
+.. ===========================================================================
+.. top_build10.rst : fabric reset mend, tenth build of both levels
+.. ===========================================================================
+
+=======================================================
+Tenth build: fabric reset asserted at once, both levels
+=======================================================
+
+This record covers the mend of the AHB-Lite front end's fabric reset, the
+review of the crossing that followed it, the trials on the top's clock
+tree, and the tenth build of both levels by make from synthesis. The build
+folder was empty at the start, so the slice was built again from its RTL,
+which did not change.
+
+1 Changes
+=========
+
+1.1 Fabric reset
+----------------
+
+The front end saw hresetn only through a plain two-stage synchronizer, so
+fabric_rst_n fell two hclk edges after hresetn. At those edges the front
+end went on serving an abandoned transfer: a write whose first data-phase
+cycle met hresetn was loaded with the bus's reset-time data once the
+previous handshake ended, and an IDLE in the first cycle after a one-edge
+fabric reset got a wait state.
+
+- rtl/zrop_sync_reset.sv: hresetn clears both stages of the front end's
+  reset synchronizer at once (DFFASRHQNx1, the design's only flops with an
+  asynchronous clear, not scanned); the release passes both stages as
+  before. The top's synthesis may map DFFASRHQNx1 (flow/top.mk).
+- rtl/zrop_top_ahb.sv: the held address and data are loaded at one hclk
+  edge and req rises at the next only if fabric_rst_n is still high and
+  blocked is not seen (state STATE_LOAD, one more wait state). A master
+  that sees hresetn before the front end does could otherwise have its
+  reset-time data written (section 2.1).
+- tb/zrop_tests.sv, run fabric_reset: cut writes after LAYER0 with 0, 2 or
+  12 idle cycles to OFFSET0/OFFSET1/CLEAR_VALUE, the 8 words of plane
+  entry 9 and COMMAND written 0, with hresetn low across 1 to 4 edges and
+  other data on ahb_hwdata, must leave the old value and start no
+  command; an IDLE after a one-edge fabric reset must get hreadyout 1.
+
+The new cases were run on the RTL of fd90e2f (a scratch worktree): the
+fabric_reset run fails at all three clock ratios (IDLE: 8 of 8 cases; cut
+writes after 2 or 12 idle cycles: 15 to 24 of 24 each). With no idle
+cycle none fails there, because the old synchronizer had reset the front
+end before the previous handshake ended. On the new RTL the bench passes
+16 of 16 items.
+
+1.2 Flow
+--------
+
+- flow/top_mend.tcl step 0b and flow/top_skew.tcl's port pass measure port
+  registers against their clock's mean register latency over every clk
+  register, midway between early and late, as sign-off does
+  (::clock_arrival of the SDC's sdc.tcl). Up to the ninth build they took
+  the port registers' own mean of late arrivals, about 40 ps after that
+  reference at SS, and padded towards it.
+- flow/top_mend.tcl: the routed slew pass swaps the drivers of nets over
+  305 ps at any loaded corner (TOP_MEND_SLEW_CHECK); the ninth build's
+  sign-off read 8 pins at FF up to 2.8 ps over the Liberty's 320 ps.
+- scripts/flat_timing.tcl: the slices' fakeram_256x128 take the 10% derate
+  of the slice's own constraints in both modes (was 5%).
+
+2 Trials
+========
+
+2.1 Review of the crossing
+--------------------------
+
+A directed Icarus harness swept hresetn and rst_n across every phase of a
+register and a plane write at clk/hclk 1.0/2.5, 3.0/2.5, 1.0/0.8 and slow
+hclk, with setup-window subsets of the front end's flops and optional
+crossing-path delays. On the RTL of 114a4b4 (reset asserted at once, no
+load stage) every fabric-reset case held, but a master that saw hresetn
+0.4 ns before the front end's flops had 0x5A5 written over 0x222, and a
+core reset at hclk 8.0 ns with 0.6 ns on the req and blocked paths, or at
+9.0 ns with none, gave ERROR with the write performed. The load stage and
+the seven-period limit of interface 2.3 followed. The harness is kept as
+make crossing-review (28 runs, 38,526 cases); it fails on the RTL of
+114a4b4 (5 master-skew runs), on start_request without fabric_rst_n (15
+runs) and at hclk 9 clk periods (3 core runs), and passes on this RTL.
+
+2.2 Late port branches at the tree stage
+----------------------------------------
+
+A tree stage run on this build's placement with the slice's tree-stage
+views (scratch folder) put the port registers -54 to +150 ps from the mean
+at SS (placement estimate) and -50 to +130 ps at global route before the
+alignment, -15.6 to +128.5 ps after it. The late ones are the north
+strip's u_mask_return mask gates (96 registers, +148 to +151 ps): the
+tree builder hung them on one leaf net from a level-three net at y = 242
+um, 550 um south, which its clock net repair buffered as a chain of 12
+small buffers. Three variants of a step that drives late branches afresh
+through repeaters (hook_pin, as the SRAM clock pins) were tried:
+
+==========================================  ===========================  ============================
+Variant                                     Median register latency      Mask gates at the stage's end
+==========================================  ===========================  ============================
+no such step                                --                           +148 to +151 ps
+every branch over 40 ps late (49 hooks)     733.8 to 794.2 ps            not measured
+port branches, taps anywhere (14 hooks)     733.8 to 825.4 ps            +35 to +110 ps
+port branches, taps within 300 um           733.8 to 733.9 ps            +285 to +287 ps
+==========================================  ===========================  ============================
+
+Taps anywhere loaded the delay chain ahead of the tree's root with the
+hooks' first wires and moved the whole tree later; taps near the pins
+gained little at the hook (25 to 35 ps) and the stage's later repair left
+the gates later than without the step. None of the variants was kept.
+
+2.3 Command start and LANES = 8
+-------------------------------
+
+A probe bound into the bench (scratch build) timed every bin command of
+the bin, config, workload, random and core_reset runs: a clear or store
+starts 4 edges after the COMMAND write when the slices are idle and 8 or
+9 edges after the last earlier mask's launch under traffic, a load 1 edge
+after the write. Interface 6 gives 9. The same bench on a copy of the RTL
+with LANES = 8 gave 500, 500, 400 and 200 blocks per 1,000 cycles for
+alternating pairs, one pair, L0/L1 in turn and one location (plan 4.4),
+with correct masks and latency checks failing (up to 30 edges).
