@@ -67,24 +67,24 @@ rast_ready until then. The tag counter restarts at 0.
 hresetn clears the front end's two-stage reset synchronizer as soon as it
 falls, and its release passes through both stages. A fabric reset alone
 returns the AHB-Lite front end to idle. From the first hclk edge after
-hresetn falls, the front end passes no request to the crossing, and
-ahb_hreadyout is 1 with ahb_hresp 0 in every data phase except that of an
-address phase presented during the reset (see below). hresetn falling within
-the setup time of an hclk edge acts at that edge or at the next one. The
-master must not see hresetn fall more than one hclk period before the front
-end does.
-Configuration and block traffic in the core domain continue unaffected.
-Registers written before the reset keep their values.
+hresetn falls until the front end leaves reset, it passes no request to the
+crossing, and ahb_hreadyout is 1 with ahb_hresp 0 in every data phase
+except that of an address phase presented during the reset (see below).
+hresetn falling within the setup time of an hclk edge acts at that edge or
+at the next one. The master must not see hresetn fall more than one hclk
+period before the front end does. Configuration and block traffic in the
+core domain continue unaffected. Registers written before the reset keep
+their values.
 
 An access is performed in full or not at all, never in part. The front end
 samples a request's address and write data at one hclk edge and passes the
 request to the crossing at the next edge if it is still out of reset then.
-A request that is already in the crossing when
-hresetn asserts is carried on by the crossing and performed in full, and its
-response is dropped. An access that had not yet been passed to the crossing
-is not performed, so a write whose data phase the reset cuts while it still
-waits for an earlier request to end leaves no trace. A later access waits
-with ahb_hreadyout low until the dropped request has ended on both sides.
+A request that is already in the crossing when hresetn asserts is carried
+on by the crossing and performed in full, and its response is dropped. An
+access that had not yet been passed to the crossing is not performed, so a
+write whose data phase the reset cuts while it still waits for an earlier
+request to end leaves no trace. A later access waits with ahb_hreadyout low
+until the dropped request has ended on both sides.
 
 The address phase of an access is served when hresetn was sampled high at
 the hclk edge before it, while the rest of the front end may still be held
@@ -101,9 +101,9 @@ The crossing decides every step from the state of its own handshake and
 never from elapsed time. From rst_n falling until R1, the hclk period must
 be at most seven clk periods. Outside that window either clock may stop for
 any time. Within these limits, clock periods other than those in the table
-above change only the number of wait states. The testbench runs the AHB-Lite, reset and configuration tests
-with clk at 3.0 ns against hclk at 2.5 ns, and with clk at 1.0 ns against
-hclk at 0.8 ns.
+above change only the number of wait states. The testbench runs the
+AHB-Lite, reset and configuration tests with clk at 3.0 ns against hclk at
+2.5 ns, and with clk at 1.0 ns against hclk at 0.8 ns.
 
 2.4 Power-up contents
 ---------------------

@@ -132,7 +132,7 @@ signoff/zrop_top.toml.
 
 | Command                 | What it does                                                  |
 |-------------------------|---------------------------------------------------------------|
-| `make ci`               | the test command: function checks with mutants and coverage at both levels, the four-state reset check, the slice through global placement with its floorplan checks, the top's synthesis and the early sign-off of both levels (about 20 minutes) |
+| `make ci`               | the test command: function checks with mutants and coverage at both levels, the four-state reset check, the crossing review, the slice through global placement with its floorplan checks, the top's synthesis and the early sign-off of both levels (about 20 minutes) |
 | `make slice-place`      | slice from RTL to detailed placement (build/zrop_slice)      |
 | `make slice-abstract-placed` | LEF and Liberty of the placed slice, one corner a session (build/zrop_slice/abstract) |
 | `make slice-views`      | slice to GDS with its routed LEF and Liberty views, one corner a session (build/zrop_slice/views) |
@@ -142,6 +142,7 @@ signoff/zrop_top.toml.
 | `make scan-flush-slice`, `make scan-flush-top`, `make scan-flush-top-sdf` | every scan chain of the final netlists flushed in simulation, without delays and with SDF at SS and FF |
 | `make signoff`          | every level to GDS, the sign-off command on each, the own checks, scan flush and flat timing |
 | `make xcheck`           | four-state simulation in Icarus: no control output unknown after reset |
+| `make crossing-review`  | resets of one domain swept across every phase of an AHB-Lite access at four clock ratios, the slowest allowed hclk included (Icarus, about a minute) |
 | `make model`            | Murphi models (needs the Debian package rumur; not in CI)    |
 
 Every stage writes a checkpoint in build/LEVEL/ and reruns only when the
@@ -149,13 +150,13 @@ content of its inputs or settings changes. The slice runs to GDS and
 routed views with `make slice-views`. The top's stages read the routed
 slice's views (TOP_SLICE_VIEWS), and make builds the slice to them first.
 The top's timing ECO stage (`make top-eco`, which routes the whole top
-again from the guides at twelve threads and, like the detailed route,
+again from the guides at fifteen threads and, like the detailed route,
 needs the machine to itself: about 30 GB) runs in the chain unless
 TOP_ECO=0, and the slice's (`make slice-eco`, which routes the whole
 slice again from the guides) unless SLICE_ECO=0. After the top's ECO come
 its mend (`make top-mend`, flow/top_mend.tcl: slice clk pins padded to
 the tree stage's target, repairs on the extracted wires, a whole route at
-twelve threads that also needs the machine to itself, then flavour swaps
+fifteen threads that also needs the machine to itself, then flavour swaps
 in a second session; about 60 minutes) unless TOP_MEND=0, and its skew
 stage (`make top-skew`: gated capture clocks and the port registers'
 spread, by flavour) unless TOP_SKEW=0. The slice's views
