@@ -70,6 +70,14 @@ ninth top build, ECO            top    ECO               -124.0    -8,287.4   9.
 ninth top build, mend           top    mend              -16.1     -24.5      10.7, 3.0         --          0        75.9%   top_build9.rst
 ninth top build, final          top    final             -16.1     -19.6      9.4, 3.0          --          0        75.9%   top_build9.rst
 ninth top build, sign-off       top    final, sign-off   -16.1     -16.4      9.4, 3.3          --          0        75.9%   top_build9.rst
+tenth slice build, GR           slice  global route      -12.5     -98.2      -51.4, -52.3      0           --       56.5%   top_build10.rst
+tenth slice build, route        slice  detailed route    -1.5      -4.9       12.9, -8.0        0           0        57.3%   top_build10.rst
+tenth slice ECO and mend        slice  ECO, mend         0.0       0.0        13.2, 3.9         --          0        57.3%   top_build10.rst
+tenth slice build, sign-off     slice  final, sign-off   10.6      0.0        13.0, 3.9         0           0        57.3%   top_build10.rst
+late branches (trials)          top    clock tree        --        --         --                --          --       --      top_build10.rst
+tenth top build, GR             top    global route      -11.2     -351.4     -119.6, -82.3     0           --       75.7%   top_build10.rst
+tenth top build, route          top    detailed route    -83.7     -1,728.8   -103.7, -67.9     0           0        75.7%   top_build10.rst
+tenth top build, ECO            top    ECO               -89.5     -1,332.0   8.8, 3.2          --          0        75.7%   top_build10.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

@@ -119,3 +119,57 @@ after the write. Interface 6 gives 9. The same bench on a copy of the RTL
 with LANES = 8 gave 500, 500, 400 and 200 blocks per 1,000 cycles for
 alternating pairs, one pair, L0/L1 in turn and one location (plan 4.4),
 with correct masks and latency checks failing (up to 30 edges).
+
+3 The slice
+===========
+
+``make slice-abstract-placed slice-views-cts slice-views`` built the slice
+from synthesis at commit 114a4b4 (its RTL and flow are those of the
+seventh build). Each stage up to the detailed route gave the seventh
+build's figures again; the ECO's whole route differed slightly.
+
+==============  ==========  ==========  ==================  ========
+Stage           WNS (ps)    TNS (ps)    Hold SS, FF (ps)    Markers
+==============  ==========  ==========  ==================  ========
+global route    -12.5       -98.2       -51.4, -52.3        --
+detailed route  -1.5        -4.9        12.9, -8.0          0
+ECO             0.0         0.0         13.2, -1.6          --
+mend, final     0.0         0.0         13.2, 3.9           0
+==============  ==========  ==========  ==================  ========
+
+``signoff run signoff/zrop_slice.toml --record -j 2 --out
+build/signoff/zrop_slice`` at commit ec3193e (about 3,600 s beside the
+top's tree stage and global route): SIGNOFF PASS, 28 passed (not
+applicable: frozen, antenna, rebuilt, levels, faults, record). Setup
++10.6 ps at SS, hold +3.9 ps at FF (+13.0 ps at SS), port skew 40.0 ps,
+clock-pin slew 54.2 ps, IR 0.42% (2.95 mV), power 53.8 mW, drc 0 markers,
+lvs pass, gatesim 22 of 22, mutants pass. make scan-flush-slice: 2 of 2
+chains (4,024 flops each). make check-slice: floorplan and SLVT (0.7%)
+pass; the project's own 30 ps port window fails at +39.4 ps at SS
+(u_fifo/write_select[8]), as in the seventh build (+38.7 ps).
+
+4 The top
+=========
+
+``make top-place`` (commit 12fb28b) and ``make top-final`` (from the tree
+stage on, with the slice's routed views; the route, ECO and mend at
+fifteen threads from commit 0eba08d, the tree stage and global route at
+eight as before):
+
+- Synthesis: 16,135 logic cells, two DFFASRHQNx1 (the fabric reset
+  synchronizer).
+- Tree stage: clk register latency 798.1 to 1,141.3 ps, median 867.5 ps;
+  slice clk pins 480.0 to 483.7 ps against a target of 485.1 ps (the
+  slice's insertion 377.7 ps); 5 delay buffers ahead of the top's tree.
+- Global route: port registers -47.7 to +132.7 ps from the mean at SS
+  before the port alignment, -14.7 to +131.2 ps after it (9 buffers ahead
+  of clock gates); the late ones are u_mask_return's 96 registers
+  (section 2.2). Repaired: setup -11.2 ps, hold -119.6 ps at SS (one
+  endpoint).
+- Detailed route: 0 markers; setup -83.7 ps, hold -103.7 ps at SS.
+- ECO: setup -89.5 ps at SS, hold +8.8 ps at SS and +3.2 ps at FF; 16,211
+  logic cells, 54,419 cells.
+- Mend: port registers -13.2 to +104.0 ps from the mean of 819.2 ps at SS
+  (sign-off's measure), so no pad; repair_design 1,060 cells,
+  repair_timing to -18.3 ps before the route; hold +15.0 ps at FF before
+  the route.

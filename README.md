@@ -12,100 +12,81 @@ the central spine, with the right slice of each pair mirrored.
 <img src="runs/zrop_top_gds.png" alt="routed zrop_top, merged GDS" height="400">
 <img src="runs/zrop_slice_gds.png" alt="routed zrop_slice, GDS" height="400">
 
-The left picture is the routed top of the ninth build (235.008 x 794.88
-um), its GDS with the slices' own GDS merged: the four slices around the
-spine, whose north-south wires on M7 show in violet, and the south band
-with the block pipeline (record runs/top_build9.rst). The right picture
-is the seventh build's slice GDS (96.768 x 345.6 um, record
-runs/closure_build7.rst) as streamed now. In both the kit's SRAM cells
-are empty, as the kit's own platform leaves them, so their places show
-only the wires above them. Both are drawn with metals M1 to M7 in colour
-by scripts/gds_picture.py.
+The left picture is the routed top of the ninth build (235.008 x 794.88 um, record runs/top_build9.rst), its GDS with the slices' own GDS merged: the four slices around the spine, whose north-south wires on M7 show in violet, and the south band with the block pipeline. The tenth build's top is not yet streamed. The right picture is the tenth build's
+slice GDS (96.768 x 345.6 um, record runs/top_build10.rst). In both the
+kit's SRAM cells are empty, as the kit's own platform leaves them, so their
+places show only the wires above them. Both are drawn with metals M1 to M7
+in colour by scripts/gds_picture.py.
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures. The slice is the seventh build's database, made from synthesis by
-make (runs/closure_build7.rst), with its GDS streamed again at flow commit
-d92cce5: its figures are its sign-off with --record at commit d14e0bd,
-SIGNOFF PASS. The top figures are the ninth build's (runs/top_build9.rst):
-the top made by make from its floorplan stage at flow commit e37a31d on
-that slice, its final stage run again at 8961322, and its sign-off with
---record at that commit. CI passed 8 of 8 at d14e0bd (the later flow
-commit changes only the final stage). runs/signoff.csv holds sign-off's
-recorded figures.
+figures. Both levels are the tenth build, made by make from synthesis
+(runs/top_build10.rst). The slice's figures are its sign-off with --record
+at commit ec3193e, SIGNOFF PASS. The tenth top build (RTL of 1fa0ce9, flow of 0eba08d) had reached its mend stage at this commit; its rows give the last stage that each figure comes from, and its sign-off has not been run. CI passed 9 of 9 at 058cecb.
+runs/signoff.csv holds sign-off's recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Block rate, alternating bank pairs | 1000 blocks per 1000 cycles | 1000 | bench +test=workload |
 | Block rate, colliding | half of the above | 500 | bench +test=workload |
-| Quad latency, uncontended | at most 20 cycles | 15 on the RTL; the bench with its latency check passes on the routed top netlist (gatesim 24 of 24 items, four slices as RTL) | bench; gatesim in the top's sign-off, ninth build |
-| Slice cells | about 26,000 | 34,353 logic cells, 60,699 cells with taps, tree and repair buffers | slice final stage, seventh build |
-| Top cells | about 14,000 | 16,206 logic cells, 58,701 cells after the mend | top final stage, ninth build |
+| Quad latency, uncontended | at most 20 cycles | 15 on the RTL | bench |
+| AHB-Lite crossing | an access in full or not at all under either reset | 28 runs, 38,526 cases pass, the slowest allowed hclk included | make crossing-review |
+| Slice cells | about 26,000 | 34,353 logic cells, 60,699 cells with taps, tree and repair buffers | slice final stage, tenth build |
+| Top cells | about 14,000 | 16,211 logic cells, 54,419 cells after the ECO | top final stage, tenth build |
 | Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.3% | slice sign-off |
-| Slice setup at SS | 0 ps at sign-off | +11.8 ps | slice sign-off |
-| Slice hold | 0 ps at sign-off | +4.8 ps at FF | slice sign-off |
-| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 39.5 ps; clock-pin slew 54.0 ps at TT | slice sign-off |
-| Top clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 63.9 ps at SS on 183 of 746 port registers (u_load_router in_data late), 46.4 ps at TT, 36.6 ps at FF; clock-pin slew 42.6 ps at TT | top sign-off, ninth build |
-| Slice static IR drop | at most 1.0% | VDD 0.42% (2.95 mV), VSS 0.38% | slice sign-off |
-| Slice DRC and LVS | clean | DRC 0 markers, LVS pass, with the kit's SRAM cells empty in the GDS as the kit leaves them (the 8 M4.S.2 markers of earlier runs lay inside the SRAM abstract as the flow had streamed it) | slice sign-off at d14e0bd |
-| Top routing, DRC and LVS | clean | 0 router markers, DRC 0 markers (294 inside the slices on the eighth build), LVS pass | top sign-off, ninth build |
-| Slice clk pins, top | within 20 ps of each other | 604.3 to 609.8 ps (late, SS) after the mend's route, target 618.5 ps | top mend stage, ninth build |
-| Top setup at SS | 0 ps at sign-off | -16.1 ps on 2 endpoints (g_pair[1].u_quad_station valid_out into u_slice3 quad_valid, against the views); eighth build -56.7 ps | top sign-off, ninth build |
-| Top hold | 0 ps at sign-off | +9.4 ps at SS, +8.0 ps at TT, +3.3 ps at FF | top sign-off, ninth build |
-| Top static IR drop | at most 2.0%; slice and top together at most 3% | 1.26% (8.80 mV); with the slice's 0.42%, 1.68% | top sign-off, ninth build |
-| Flat timing, func | 0 ps | setup -28.1 ps at SS (bin_store_ready into u_store_sequencer bin_store_data, top-internal; the top's own timing reads -2.6 ps there); every slice port path passes (into the slices +9.4 ps at worst); hold +0.3 ps at FF; shift passes | make flat-timing, ninth build |
-| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays and with SDF delays at SS (the FF run not recorded) | scan-flush-slice, scan-flush-top, scan-flush-top-sdf, ninth build |
-| SLVT share | at most 35% per level | slice 0.7%, top 1.9% | make check-slice, check-slvt-top, ninth build |
-| Channel between slices | at most 12 um | 8.64 um | check-channel-top, ninth build |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at d14e0bd; top SIGNOFF FAIL (26 passed; failed clocks on port skew; open slack, electrical), ninth build at 8961322 | slice and top sign-off |
+| Slice setup at SS | 0 ps at sign-off | +10.6 ps | slice sign-off |
+| Slice hold | 0 ps at sign-off | +3.9 ps at FF | slice sign-off |
+| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 40.0 ps; clock-pin slew 54.2 ps at TT | slice sign-off |
+| Slice static IR drop | at most 1.0% | 0.42% (2.95 mV) | slice sign-off |
+| Slice DRC and LVS | clean | DRC 0 markers, LVS pass, with the kit's SRAM cells empty in the GDS as the kit leaves them | slice sign-off |
+| Top clocks | port skew 50 ps, clock-pin slew 60 ps | port registers -13.2 to +104.0 ps from the mean at SS (flow's own measure as sign-off's, before the mend's route); u_mask_return's 96 registers late | top mend stage, tenth build |
+| Top setup at SS | 0 ps at sign-off | -89.5 ps after the ECO, -18.3 ps before the mend's route | top ECO and mend stages, tenth build |
+| Top hold | 0 ps at sign-off | +8.8 ps at SS, +3.2 ps at FF after the ECO | top ECO stage, tenth build |
+| Top routing | clean | 0 router markers after the detailed route | top route stage, tenth build |
+| Scan flush | every chain | slice 2 of 2 | scan-flush-slice |
+| SLVT share | at most 35% per level | slice 0.7% | make check-slice |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at ec3193e; top not yet run on the tenth build (the ninth build read SIGNOFF FAIL, 26 passed, runs/top_build9.rst) | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
 
 ## Status
 
-The slice is signed off; the top is not, so the design is not. Closed:
-the specification, interface and review table, the Murphi models, the RTL
-of both levels, the bench with clock-ratio runs and tests for the top's
-mutants, the four-state reset check, the slice's clk pin at the middle of
-its edge, the top's clock trunk to a tap between the pairs, the top's
-power grid and bumps, the hand-off views and power targets, the slice's
-views with their own derates and a stated 100 ps input edge, and the
-slice's sign-off: SIGNOFF PASS with 28 checks passed (setup +11.8 ps,
-hold +4.8 ps at FF, port skew 39.5 ps, IR 0.42%, DRC and LVS clean).
+The slice is signed off on the tenth build; the top is not, so the design
+is not. Closed: the specification, interface and review table, the Murphi
+models, the RTL of both levels, the bench with clock-ratio runs and tests
+for the top's mutants and for a fabric reset that cuts an access, the
+crossing review (make crossing-review), the four-state reset check, the
+slice's clk pin at the middle of its edge, the top's clock trunk to a tap
+between the pairs, the top's power grid and bumps, the hand-off views and
+power targets, the slice's views with their own derates and a stated 100
+ps input edge, and the slice's sign-off.
 
-The slice's last open check, drc, had 8 M4.S.2 markers inside the kit's
-SRAM, between pins and stripes 24 nm apart in the abstract that the flow
-had streamed into the GDS as drawn metal. The kit's own platform leaves
-its SRAM cells empty (GDS_ALLOW_EMPTY = fakeram.*), and sign-off then takes
-them as black boxes of their LEF pins; flow/gds.py and flow/top_gds.py now
-do the same, and drc and lvs pass at both levels.
+The fabric reset now clears the front end's synchronizer at once, so from
+the first hclk edge after hresetn falls no request starts and
+ahb_hreadyout is high, and a request's data are loaded one edge before req
+rises (runs/top_build10.rst section 1). Its two stages are the only
+flip-flops with an asynchronous clear and are left out of the scan chains,
+since no ASAP7 scan flop has one; this is an exception to full scan.
 
-The ninth top build gives the core reset's northern loads a trunk of
-repeaters from the reset register (flow/top_place.tcl; the eighth build's
--56.7 ps on the mask gate enables is gone), pads early port registers'
-clock pins in the mend, which may now rebuffer, and mends hold with a
-margin before its route. Its sign-off is SIGNOFF FAIL with 26 passed
-(runs/top_build9.rst section 5): drc, levels, lvs, routing, ir (1.26%),
-gatesim (quad latency 15 cycles), equiv and power pass, and hold passes at
-every corner.
+Open, each with its figure in signoff/pending or runs/top_build10.rst:
 
-Open, each with its figure in signoff/pending or runs/top_build9.rst:
-
-- Top clocks (failed): port skew 63.9 ps at SS on 183 port registers
-  (late u_load_router input registers); the ninth build's tree sat 104 ps
-  later at the median than the eighth's and spread the port registers over
-  146 ps already at global route.
-- Top slack: setup -16.1 ps at SS on u_slice3 quad_valid against the
-  views (one station drives both far slices).
-- Top electrical: 8 pins over 0.32 ns at FF by up to 2.8 ps on one
-  repeater's net.
-- Flat timing: -28.1 ps at SS on a top-internal port path (bin_store_ready
-  into bin_store_data), where the top's own timing reads -2.6 ps.
-- Slice port skew against the project's own 30 ps: +38.7 ps (sign-off's
+- The tenth top build's mend, skew and final stages, its sign-off, flat
+  timing (now with the slices' SRAMs derated by 10%), scan flush and own
+  checks were not finished at this commit.
+- Top port skew: u_mask_return's 96 registers in the north strip hang on
+  one leaf net from a tree node 550 um south, buffered by the tree's clock
+  net repair as a chain of 12 small buffers, and arrive 104 to 131 ps
+  after the mean at SS; three trials of a tree-stage step to drive such
+  branches afresh did not hold (section 2.2 of the record).
+- Slice port skew against the project's own 30 ps: +39.4 ps (sign-off's
   50 ps passes).
-- Bus plan layers (14 items), and mutant survivor 18 (and 91 and 108 of
-  the seed-1 draw), argued in runs/verification.rst section 8, not proved.
+- Bus plan layers (14 items on the ninth build), and mutant survivor 18
+  (and 91 and 108 of the seed-1 draw), argued in runs/verification.rst
+  section 8, not proved. The bench's interconnect model samples hresetn
+  only at falling hclk edges.
+- flow/top_ties.tcl gives each slice_id tie cell and its net one name; the
+  final stage renames such nets.
 - Release 1.0 is not made: it needs one clean rebuild in which both levels
   pass.
 
