@@ -172,4 +172,14 @@ eight as before):
 - Mend: port registers -13.2 to +104.0 ps from the mean of 819.2 ps at SS
   (sign-off's measure), so no pad; repair_design 1,060 cells,
   repair_timing to -18.3 ps before the route; hold +15.0 ps at FF before
-  the route.
+  the route; 1,086 new cells, 432 flavour swaps. After its whole route
+  setup read -36.3 ps at SS on u_slice3 quad_valid (and -14.3 ps on
+  u_slice2 quad_valid) against the views, as in the ninth build; 27 cells
+  to a faster flavour; the slew pass swapped 5 drivers and left 2, with
+  place21617/A at 371.7 ps and _0963_/A, _0986_/B at 322.8 ps.
+- Skew: 13 port clock drivers to the SL flavour (u_mask_return leaves),
+  worst port register 109.1 to 108.7 ps from the mean of 813.8 ps at SS;
+  no capture clock change.
+- Final: 16,211 logic cells, 55,505 cells, utilisation 75.7%, SLVT 2.1%;
+  setup -36.3 ps (TNS -50.6 ps) at SS, hold +25.7 ps at SS and +9.2 ps at
+  FF; 8 tie nets renamed. runs/zrop_top_gds.png is its merged GDS.

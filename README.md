@@ -12,7 +12,7 @@ the central spine, with the right slice of each pair mirrored.
 <img src="runs/zrop_top_gds.png" alt="routed zrop_top, merged GDS" height="400">
 <img src="runs/zrop_slice_gds.png" alt="routed zrop_slice, GDS" height="400">
 
-The left picture is the routed top of the ninth build (235.008 x 794.88 um, record runs/top_build9.rst), its GDS with the slices' own GDS merged: the four slices around the spine, whose north-south wires on M7 show in violet, and the south band with the block pipeline. The tenth build's top is not yet streamed. The right picture is the tenth build's
+The left picture is the routed top of the tenth build (235.008 x 794.88 um), its GDS with the slices' own GDS merged: the four slices around the spine, whose north-south wires on M7 show in violet, and the south band with the block pipeline. The right picture is the tenth build's
 slice GDS (96.768 x 345.6 um, record runs/top_build10.rst). In both the
 kit's SRAM cells are empty, as the kit's own platform leaves them, so their
 places show only the wires above them. Both are drawn with metals M1 to M7
@@ -23,7 +23,7 @@ in colour by scripts/gds_picture.py.
 The following table gives the specification's targets against the measured
 figures. Both levels are the tenth build, made by make from synthesis
 (runs/top_build10.rst). The slice's figures are its sign-off with --record
-at commit ec3193e, SIGNOFF PASS. The tenth top build (RTL of 1fa0ce9, flow of 0eba08d) had reached its mend stage at this commit; its rows give the last stage that each figure comes from, and its sign-off has not been run. CI passed 9 of 9 at 058cecb.
+at commit ec3193e, SIGNOFF PASS. The top is the tenth build's final stage (RTL of 1fa0ce9, flow of 0eba08d); its sign-off was started at this commit and its figures here are the flow's own. CI passed 9 of 9 at 058cecb.
 runs/signoff.csv holds sign-off's recorded figures.
 
 | Target | Specification | Measured | Run |
@@ -33,23 +33,23 @@ runs/signoff.csv holds sign-off's recorded figures.
 | Quad latency, uncontended | at most 20 cycles | 15 on the RTL | bench |
 | AHB-Lite crossing | an access in full or not at all under either reset | 28 runs, 38,526 cases pass, the slowest allowed hclk included | make crossing-review |
 | Slice cells | about 26,000 | 34,353 logic cells, 60,699 cells with taps, tree and repair buffers | slice final stage, tenth build |
-| Top cells | about 14,000 | 16,211 logic cells, 54,419 cells after the ECO | top final stage, tenth build |
+| Top cells | about 14,000 | 16,211 logic cells, 55,505 cells after the mend | top final stage, tenth build |
 | Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.3% | slice sign-off |
 | Slice setup at SS | 0 ps at sign-off | +10.6 ps | slice sign-off |
 | Slice hold | 0 ps at sign-off | +3.9 ps at FF | slice sign-off |
 | Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 40.0 ps; clock-pin slew 54.2 ps at TT | slice sign-off |
 | Slice static IR drop | at most 1.0% | 0.42% (2.95 mV) | slice sign-off |
 | Slice DRC and LVS | clean | DRC 0 markers, LVS pass, with the kit's SRAM cells empty in the GDS as the kit leaves them | slice sign-off |
-| Top clocks | port skew 50 ps, clock-pin slew 60 ps | port registers -13.2 to +104.0 ps from the mean at SS (flow's own measure as sign-off's, before the mend's route); u_mask_return's 96 registers late | top mend stage, tenth build |
-| Top setup at SS | 0 ps at sign-off | -89.5 ps after the ECO, -18.3 ps before the mend's route | top ECO and mend stages, tenth build |
-| Top hold | 0 ps at sign-off | +8.8 ps at SS, +3.2 ps at FF after the ECO | top ECO stage, tenth build |
-| Top routing | clean | 0 router markers after the detailed route | top route stage, tenth build |
+| Top clocks | port skew 50 ps, clock-pin slew 60 ps | worst port register 108.7 ps after the mean at SS (u_mask_return's 96 registers in the north strip; sign-off's measure in the flow) | top skew stage, tenth build |
+| Top setup at SS | 0 ps at sign-off | -36.3 ps on u_slice3 quad_valid and -14.3 ps on u_slice2 quad_valid against the views | top final stage, tenth build |
+| Top hold | 0 ps at sign-off | +25.7 ps at SS, +9.2 ps at FF | top final stage, tenth build |
+| Top routing | clean | 0 router markers | top mend stage, tenth build |
+| Top slew | 320 ps | three pins over the limit after the mend's slew pass (371.7 ps worst) | top mend stage, tenth build |
 | Scan flush | every chain | slice 2 of 2 | scan-flush-slice |
-| SLVT share | at most 35% per level | slice 0.7% | make check-slice |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at ec3193e; top not yet run on the tenth build (the ninth build read SIGNOFF FAIL, 26 passed, runs/top_build9.rst) | slice and top sign-off |
+| SLVT share | at most 35% per level | slice 0.7%, top 2.1% | make check-slice, top final stage |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at ec3193e; top sign-off on the tenth build running at this commit (the ninth build read SIGNOFF FAIL, 26 passed, runs/top_build9.rst) | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
-
 ## Status
 
 The slice is signed off on the tenth build; the top is not, so the design
@@ -71,13 +71,16 @@ since no ASAP7 scan flop has one; this is an exception to full scan.
 
 Open, each with its figure in signoff/pending or runs/top_build10.rst:
 
-- The tenth top build's mend, skew and final stages, its sign-off, flat
-  timing (now with the slices' SRAMs derated by 10%), scan flush and own
-  checks were not finished at this commit.
+- The tenth top build's sign-off, flat timing (now with the slices' SRAMs
+  derated by 10%), scan flush and own checks were running at this commit.
+- Top setup: -36.3 ps at SS on u_slice3 quad_valid against the views (one
+  quad station drives both far slices over one long hop; the mend's route
+  took it from -18.3 ps).
+- Top slew: three pins over 320 ps after the mend's slew pass.
 - Top port skew: u_mask_return's 96 registers in the north strip hang on
   one leaf net from a tree node 550 um south, buffered by the tree's clock
   net repair as a chain of 12 small buffers, and arrive 104 to 131 ps
-  after the mean at SS; three trials of a tree-stage step to drive such
+  after the mean at SS (108.7 ps after the skew stage); three trials of a tree-stage step to drive such
   branches afresh did not hold (section 2.2 of the record).
 - Slice port skew against the project's own 30 ps: +39.4 ps (sign-off's
   50 ps passes).
@@ -89,6 +92,7 @@ Open, each with its figure in signoff/pending or runs/top_build10.rst:
   final stage renames such nets.
 - Release 1.0 is not made: it needs one clean rebuild in which both levels
   pass.
+
 
 ## Documents
 
