@@ -322,7 +322,7 @@ Chain    Clock  Path                             Length (flops)
 =======  =====  ===============================  =====================================
 0 to 7   clk    scan_in[2s+k], chain k of slice  4,024 each, measured on the slice of
                 s, scan_out[2s+k]                the build of record
-8        hclk   AHB-Lite front end               100 in the build of record
+8        hclk   AHB-Lite front end               103 in the tenth build
 9 to 12  clk    the top's own core flops, port   planned a quarter each of the top's
                 registers included               clk flops, 6,454 in the build of
                                                  record before the port registers
