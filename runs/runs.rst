@@ -80,6 +80,7 @@ tenth top build, route          top    detailed route    -83.7     -1,728.8   -1
 tenth top build, ECO            top    ECO               -89.5     -1,332.0   8.8, 3.2          --          0        75.7%   top_build10.rst
 tenth top build, mend           top    mend              -36.3     -50.6      25.7, 9.2         --          0        75.7%   top_build10.rst
 tenth top build, final          top    final             -36.3     -50.6      25.7, 9.2         --          0        75.7%   top_build10.rst
+tenth top build, sign-off       top    final, sign-off   -36.3     -50.6      25.7, 9.2         --          0        75.7%   top_build10.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

@@ -183,3 +183,75 @@ eight as before):
 - Final: 16,211 logic cells, 55,505 cells, utilisation 75.7%, SLVT 2.1%;
   setup -36.3 ps (TNS -50.6 ps) at SS, hold +25.7 ps at SS and +9.2 ps at
   FF; 8 tie nets renamed. runs/zrop_top_gds.png is its merged GDS.
+
+5 Sign-off and own checks
+=========================
+
+``signoff run signoff/zrop_top.toml --record -j 6 --out
+build/signoff/zrop_top`` on the tenth build's final database at commit
+ea3cd1e (about 4,400 s beside the own checks): SIGNOFF FAIL, 26 passed;
+failed clocks; open slack and electrical. runs/signoff.csv holds the
+recorded figures.
+
+=============  ======  ====================================================
+Check          Result  Figure
+=============  ======  ====================================================
+slack          open    setup -36.3 ps at SS, g_pair[1].u_quad_station
+                       valid_out into u_slice3 quad_valid against the views
+                       (2 of 16,038 endpoints); hold +25.7 ps SS, +13.7 ps
+                       TT, +9.2 ps FF
+clocks         fail    port skew 108.7 ps at SS, 89.0 ps at TT, 79.1 ps at
+                       FF, all on u_mask_return's 96 registers (mean 813.7
+                       ps at SS); clock-pin slew 46.7 ps
+electrical     open    3 pins over 0.32 ns at SS, place21617/A 0.3717 ns
+crossings      pass    the fabric reset's synchronizer with its
+                       asynchronous clear is accepted
+equiv, rtl     pass
+gatesim        pass    24 of 24 items; quad latency 15 cycles
+drc            pass    0 markers on 384 of 1,920 windows
+lvs, routing   pass    0 router markers
+ir             pass    1.25% (8.77 mV)
+power          pass    253.4 mW
+mutants        pass    survivor 18 of the draw, as before
+=============  ======  ====================================================
+
+Own checks on the same databases:
+
+==========================  ======  ==========================================
+Check                       Result  Figure
+==========================  ======  ==========================================
+make flat-timing            fail    func SS -17.1 ps (bin_store_ready into
+                                    u_store_sequencer bin_store_data[116]);
+                                    u_slice3 input -5.6 ps (quad_valid into a
+                                    FIFO entry gate); func FF hold +3.9 ps;
+                                    shift SS and FF pass
+make check-floorplan-top    pass    utilisation 75.7%, pins, layers, chains
+make check-channel-top      pass    8.64 um
+make check-slvt-top         pass    2.1%
+make check-busplan-top      fail    15 layer items
+make check-scan-func        pass
+make scan-flush-top         pass    13 of 13 chains without delays and with
+                                    SDF at SS; the FF run was not finished
+                                    at the time of this record
+make crossing-review        pass    28 runs, 38,526 cases
+==========================  ======  ==========================================
+
+Against the ninth build: setup -16.1 to -36.3 ps (the same quad_valid
+path; the mend's whole route took it from -18.3 ps), hold +3.3 to +9.2 ps
+at FF, port skew 63.9 to 108.7 ps (now all on the mask return, since the
+mend and skew stages measure as sign-off does), electrical 8 to 3 pins,
+flat -28.1 to -17.1 ps with the slices' SRAMs derated by 10%.
+
+6 Open
+======
+
+- Port skew: the north strip's mask return needs a branch of its own,
+  built apart from the tree builder's clustering (its clock pins off the
+  net for the build and hooked from the trunk afterwards, as the slice
+  pins and SRAMs are); section 2.2 records what did not work.
+- quad_valid into the far slices: one station register drives both slices
+  over one long hop; a copy of the valid register per slice is the
+  remaining means.
+- Three slew pins that the mend's pass could not swap; flat timing's
+  bin_store_ready path; bus plan layers; the slice's own 30 ps port
+  window; mutant survivor 18.

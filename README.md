@@ -23,14 +23,14 @@ in colour by scripts/gds_picture.py.
 The following table gives the specification's targets against the measured
 figures. Both levels are the tenth build, made by make from synthesis
 (runs/top_build10.rst). The slice's figures are its sign-off with --record
-at commit ec3193e, SIGNOFF PASS. The top is the tenth build's final stage (RTL of 1fa0ce9, flow of 0eba08d); its sign-off was started at this commit and its figures here are the flow's own. CI passed 9 of 9 at 058cecb.
+at commit ec3193e, SIGNOFF PASS. The top's figures are the tenth build's final stage (RTL of 1fa0ce9, flow of 0eba08d) and its sign-off with --record at commit ea3cd1e, SIGNOFF FAIL. CI passed 9 of 9 at 058cecb.
 runs/signoff.csv holds sign-off's recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Block rate, alternating bank pairs | 1000 blocks per 1000 cycles | 1000 | bench +test=workload |
 | Block rate, colliding | half of the above | 500 | bench +test=workload |
-| Quad latency, uncontended | at most 20 cycles | 15 on the RTL | bench |
+| Quad latency, uncontended | at most 20 cycles | 15 on the RTL; the bench with its latency check passes on the routed top netlist (gatesim 24 of 24 items, four slices as RTL) | bench; gatesim in the top's sign-off |
 | AHB-Lite crossing | an access in full or not at all under either reset | 28 runs, 38,526 cases pass, the slowest allowed hclk included | make crossing-review |
 | Slice cells | about 26,000 | 34,353 logic cells, 60,699 cells with taps, tree and repair buffers | slice final stage, tenth build |
 | Top cells | about 14,000 | 16,211 logic cells, 55,505 cells after the mend | top final stage, tenth build |
@@ -40,14 +40,17 @@ runs/signoff.csv holds sign-off's recorded figures.
 | Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 40.0 ps; clock-pin slew 54.2 ps at TT | slice sign-off |
 | Slice static IR drop | at most 1.0% | 0.42% (2.95 mV) | slice sign-off |
 | Slice DRC and LVS | clean | DRC 0 markers, LVS pass, with the kit's SRAM cells empty in the GDS as the kit leaves them | slice sign-off |
-| Top clocks | port skew 50 ps, clock-pin slew 60 ps | worst port register 108.7 ps after the mean at SS (u_mask_return's 96 registers in the north strip; sign-off's measure in the flow) | top skew stage, tenth build |
-| Top setup at SS | 0 ps at sign-off | -36.3 ps on u_slice3 quad_valid and -14.3 ps on u_slice2 quad_valid against the views | top final stage, tenth build |
-| Top hold | 0 ps at sign-off | +25.7 ps at SS, +9.2 ps at FF | top final stage, tenth build |
-| Top routing | clean | 0 router markers | top mend stage, tenth build |
-| Top slew | 320 ps | three pins over the limit after the mend's slew pass (371.7 ps worst) | top mend stage, tenth build |
-| Scan flush | every chain | slice 2 of 2 | scan-flush-slice |
-| SLVT share | at most 35% per level | slice 0.7%, top 2.1% | make check-slice, top final stage |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at ec3193e; top sign-off on the tenth build running at this commit (the ninth build read SIGNOFF FAIL, 26 passed, runs/top_build9.rst) | slice and top sign-off |
+| Top clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 108.7 ps at SS, 89.0 ps at TT, 79.1 ps at FF, all on u_mask_return's 96 registers in the north strip; clock-pin slew 46.7 ps | top sign-off |
+| Top setup at SS | 0 ps at sign-off | -36.3 ps on 2 endpoints (g_pair[1].u_quad_station valid_out into u_slice3 quad_valid, against the views) | top sign-off |
+| Top hold | 0 ps at sign-off | +25.7 ps at SS, +13.7 ps at TT, +9.2 ps at FF | top sign-off |
+| Top slew | 320 ps | 3 pins over at SS, 371.7 ps worst | top sign-off |
+| Top routing, DRC and LVS | clean | 0 router markers, DRC 0 markers, LVS pass | top sign-off |
+| Top static IR drop | at most 2.0%; slice and top together at most 3% | 1.25% (8.77 mV); with the slice's 0.42%, 1.67% | top sign-off |
+| Flat timing, func | 0 ps | setup -17.1 ps at SS (bin_store_ready into u_store_sequencer bin_store_data, top-internal); u_slice3's quad_valid path -5.6 ps, every other slice port path passes; hold +3.9 ps at FF; shift passes; the slices' SRAMs derated by 10% | make flat-timing |
+| Channel between slices | at most 12 um | 8.64 um | check-channel-top |
+| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays and with SDF delays at SS (the FF run not finished at this commit) | scan-flush-slice, scan-flush-top, scan-flush-top-sdf |
+| SLVT share | at most 35% per level | slice 0.7%, top 2.1% | make check-slice, check-slvt-top |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at ec3193e; top SIGNOFF FAIL (26 passed; failed clocks on port skew; open slack, electrical) at ea3cd1e | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
 ## Status
@@ -60,7 +63,8 @@ crossing review (make crossing-review), the four-state reset check, the
 slice's clk pin at the middle of its edge, the top's clock trunk to a tap
 between the pairs, the top's power grid and bumps, the hand-off views and
 power targets, the slice's views with their own derates and a stated 100
-ps input edge, and the slice's sign-off.
+ps input edge, and the slice's sign-off. The top's sign-off passes drc,
+lvs, routing, ir, equiv, rtl, crossings, gatesim, mutants and power.
 
 The fabric reset now clears the front end's synchronizer at once, so from
 the first hclk edge after hresetn falls no request starts and
@@ -71,23 +75,23 @@ since no ASAP7 scan flop has one; this is an exception to full scan.
 
 Open, each with its figure in signoff/pending or runs/top_build10.rst:
 
-- The tenth top build's sign-off, flat timing (now with the slices' SRAMs
-  derated by 10%), scan flush and own checks were running at this commit.
-- Top setup: -36.3 ps at SS on u_slice3 quad_valid against the views (one
-  quad station drives both far slices over one long hop; the mend's route
-  took it from -18.3 ps).
-- Top slew: three pins over 320 ps after the mend's slew pass.
-- Top port skew: u_mask_return's 96 registers in the north strip hang on
-  one leaf net from a tree node 550 um south, buffered by the tree's clock
-  net repair as a chain of 12 small buffers, and arrive 104 to 131 ps
-  after the mean at SS (108.7 ps after the skew stage); three trials of a tree-stage step to drive such
-  branches afresh did not hold (section 2.2 of the record).
+- Top clocks (failed): port skew 108.7 ps at SS. u_mask_return's 96
+  registers in the north strip hang on one leaf net from a tree node 550
+  um south, buffered by the tree's clock net repair as a chain of 12 small
+  buffers; three trials of a tree-stage step to drive such branches afresh
+  did not hold (section 2.2 of the record).
+- Top slack: setup -36.3 ps at SS on u_slice3 quad_valid against the views
+  (one quad station drives both far slices over one long hop).
+- Top electrical: 3 pins over 320 ps that the mend's slew pass could not
+  swap.
+- Flat timing: -17.1 ps at SS on bin_store_ready into bin_store_data, and
+  -5.6 ps on u_slice3's quad_valid path.
 - Slice port skew against the project's own 30 ps: +39.4 ps (sign-off's
   50 ps passes).
-- Bus plan layers (14 items on the ninth build), and mutant survivor 18
-  (and 91 and 108 of the seed-1 draw), argued in runs/verification.rst
-  section 8, not proved. The bench's interconnect model samples hresetn
-  only at falling hclk edges.
+- Bus plan layers (15 items), and mutant survivor 18 (and 91 and 108 of
+  the seed-1 draw), argued in runs/verification.rst section 8, not proved.
+  The bench's interconnect model samples hresetn only at falling hclk
+  edges.
 - flow/top_ties.tcl gives each slice_id tie cell and its net one name; the
   final stage renames such nets.
 - Release 1.0 is not made: it needs one clean rebuild in which both levels
