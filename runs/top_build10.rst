@@ -231,8 +231,7 @@ make check-slvt-top         pass    2.1%
 make check-busplan-top      fail    15 layer items
 make check-scan-func        pass
 make scan-flush-top         pass    13 of 13 chains without delays and with
-                                    SDF at SS; the FF run was not finished
-                                    at the time of this record
+                                    SDF at SS and at FF
 make crossing-review        pass    28 runs, 38,526 cases
 ==========================  ======  ==========================================
 

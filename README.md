@@ -23,7 +23,7 @@ in colour by scripts/gds_picture.py.
 The following table gives the specification's targets against the measured
 figures. Both levels are the tenth build, made by make from synthesis
 (runs/top_build10.rst). The slice's figures are its sign-off with --record
-at commit ec3193e, SIGNOFF PASS. The top's figures are the tenth build's final stage (RTL of 1fa0ce9, flow of 0eba08d) and its sign-off with --record at commit ea3cd1e, SIGNOFF FAIL. CI passed 9 of 9 at 058cecb.
+at commit ec3193e, SIGNOFF PASS. The top's figures are the tenth build's final stage (RTL of 1fa0ce9, flow of 0eba08d) and its sign-off with --record at commit ea3cd1e, SIGNOFF FAIL. CI passed 9 of 9 at 6a7b3c1.
 runs/signoff.csv holds sign-off's recorded figures.
 
 | Target | Specification | Measured | Run |
@@ -48,7 +48,7 @@ runs/signoff.csv holds sign-off's recorded figures.
 | Top static IR drop | at most 2.0%; slice and top together at most 3% | 1.25% (8.77 mV); with the slice's 0.42%, 1.67% | top sign-off |
 | Flat timing, func | 0 ps | setup -17.1 ps at SS (bin_store_ready into u_store_sequencer bin_store_data, top-internal); u_slice3's quad_valid path -5.6 ps, every other slice port path passes; hold +3.9 ps at FF; shift passes; the slices' SRAMs derated by 10% | make flat-timing |
 | Channel between slices | at most 12 um | 8.64 um | check-channel-top |
-| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays and with SDF delays at SS (the FF run not finished at this commit) | scan-flush-slice, scan-flush-top, scan-flush-top-sdf |
+| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays and with SDF delays at SS and at FF | scan-flush-slice, scan-flush-top, scan-flush-top-sdf |
 | SLVT share | at most 35% per level | slice 0.7%, top 2.1% | make check-slice, check-slvt-top |
 | Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at ec3193e; top SIGNOFF FAIL (26 passed; failed clocks on port skew; open slack, electrical) at ea3cd1e | slice and top sign-off |
 
