@@ -119,6 +119,12 @@ TOP_CTS_HOOK_SPACING     := 150
 TOP_CTS_HOOK_DELAY       := 80
 TOP_CTS_TRUNK_SPACING    := 120
 TOP_CTS_ROOT_DELAYS      := 12
+# Clock gates whose registers the tree builder clocks more than
+# TOP_CTS_LATE_GATE ps after the median, and leaf nets of the ungated tree
+# more than TOP_CTS_LATE_LEAF ps after it, get a branch of their own
+# (flow/top_cts.tcl, late clock gates)
+TOP_CTS_LATE_GATE        := 40
+TOP_CTS_LATE_LEAF        := 60
 TOP_CTS_SLICE_INSERTION  := $(if $(filter %/abstract,$(TOP_SLICE_VIEWS)),0,view)
 TOP_SRAM                 := fakeregfile_64x64
 TOP_SRAM_CLOCK_PINS      := rclk wclk
@@ -250,6 +256,7 @@ top-cts: top-place top-slice-views
 	    TOP_SRAM=$(TOP_SRAM) TOP_SRAM_CLOCK_PINS="$(TOP_SRAM_CLOCK_PINS)" \
 	    TOP_CTS_SLICE_BUFFER=$(TOP_CTS_SLICE_BUFFER) \
 	    TOP_CTS_HOOK_SPACING=$(TOP_CTS_HOOK_SPACING) TOP_CTS_HOOK_DELAY=$(TOP_CTS_HOOK_DELAY) TOP_CTS_ROOT_DELAYS=$(TOP_CTS_ROOT_DELAYS) TOP_CTS_TRUNK_SPACING=$(TOP_CTS_TRUNK_SPACING) TOP_CTS_SLICE_INSERTION=$(TOP_CTS_SLICE_INSERTION) \
+	    TOP_CTS_LATE_GATE=$(TOP_CTS_LATE_GATE) TOP_CTS_LATE_LEAF=$(TOP_CTS_LATE_LEAF) \
 	    TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
 	    $(TOP_OPENROAD_RUN) flow/top_cts.tcl
 

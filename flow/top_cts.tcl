@@ -540,6 +540,188 @@ report_summary [format "clock tree: gated registers at median %.1f ps, %d delay 
   $gated_median $removed]
 
 # ----------------------------------------------------------------------------
+# Late clock gates
+# ----------------------------------------------------------------------------
+# The tree builder clusters clock gates coarsely. In the tenth build it hung
+# u_mask_return's four mask gates, in the north strip, on one leaf net from
+# a level-three node 550 um south, which its clock net repair buffered as a
+# chain of ten wire buffers: their 96 registers were clocked about 150 ps
+# after the median, and sign-off read a port skew of 108.7 ps
+# (runs/top_build10.rst). Clock gates whose registers are clocked on average
+# more than TOP_CTS_LATE_GATE ps after the median are therefore taken off
+# their net, one group for each net, and driven by a buffer of their own at
+# the group's centre. That buffer is hooked onto the tree as the SRAM pins
+# are below, at the median less the group's measured delay from the buffer
+# to its registers. Taps are the tree's nets with at most a quarter of the
+# clock's registers below them, so that no hook's first wire loads the
+# trunk ahead of the tree's root (a trial with every net as a tap moved the
+# median 92 ps, runs/top_build10.rst section 2.2). The buffers that then
+# drive nothing are removed.
+proc register_median {root} {
+  set latencies [lmap pin [tree_registers $root] {arrival $pin}]
+  foreach inst [$::block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend latencies {*}[lmap pin [tree_registers [[$inst findITerm GCLK] getNet]] {arrival $pin}]
+    }
+  }
+  return [median $latencies]
+}
+
+proc registers_below {net} {
+  set count [llength [tree_registers $net]]
+  foreach leaf [clock_tree_nets $net 1] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        incr count [llength [tree_registers [[[$iterm getInst] findITerm GCLK] getNet]]]
+      }
+    }
+  }
+  return $count
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc remove_dead_chain {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input_net
+  }
+  return $removed
+}
+
+# Tap nets with their arrival: the tree's nets with at most a quarter of the
+# clock's registers below them, counted once on the tree as built (nets
+# added since then, the hooks' own, have few)
+proc late_taps {root} {
+  set taps {}
+  foreach {net latency} [tree_arrivals $root] {
+    set name [$net getName]
+    if {![dict exists $::registers_below_count $name] || [dict get $::registers_below_count $name] <= $::all_registers / 4} {
+      lappend taps $net $latency
+    }
+  }
+  return $taps
+}
+
+set clk_root [[$block findBTerm clk] getNet]
+set median [register_median $clk_root]
+set all_registers [registers_below $clk_root]
+set registers_below_count [dict create]
+foreach net [clock_tree_nets $clk_root 0] {
+  dict set registers_below_count [$net getName] [registers_below $net]
+}
+set late_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers [tree_registers [[$inst findITerm GCLK] getNet]]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set late [expr {[mean [lmap pin $registers {arrival $pin}]] - $median}]
+  if {$late > $::env(TOP_CTS_LATE_GATE)} {
+    set clock_pin [$inst findITerm CLK]
+    dict lappend late_groups [[$clock_pin getNet] getName] $clock_pin
+    report_summary [format "clock tree: late gate %s, registers %.1f ps after the median of %.1f ps" \
+      [$inst getName] $late $median]
+  }
+}
+set late_index 0
+set dead 0
+dict for {net_name clock_pins} $late_groups {
+  incr late_index
+  set old_net [$block findNet $net_name]
+  set label late_gates_$late_index
+  set group_net [odb::dbNet_create $block ${label}_clk]
+  $group_net setSigType CLOCK
+  set group_buffer [odb::dbInst_create $block $hook_master ${label}_clkbuf]
+  $group_buffer setLocation {*}[pins_centre $clock_pins]
+  $group_buffer setPlacementStatus PLACED
+  [$group_buffer findITerm Y] connect $group_net
+  [$group_buffer findITerm A] connect $old_net
+  set registers {}
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $group_net
+    lappend registers {*}[tree_registers [[[$iterm getInst] findITerm GCLK] getNet]]
+  }
+  estimate_parasitics -placement
+  set group_input [$group_buffer findITerm A]
+  set own_delay [expr {[mean [lmap pin $registers {arrival $pin}]] - [arrival $group_input]}]
+  $group_input disconnect
+  incr dead [remove_dead_chain $old_net]
+  estimate_parasitics -placement
+  set taps [late_taps $clk_root]
+  set stages [hook_pin $group_input [expr {$median - $own_delay}] $taps $hook_master $label]
+  set offset [expr {[mean [lmap pin $registers {arrival $pin}]] - [register_median $clk_root]}]
+  report_summary [format "clock tree: %d late gates on %s hooked through %d buffers, registers now %.1f ps from the median (own delay %.1f ps)" \
+    [llength $clock_pins] $net_name $stages $offset $own_delay]
+}
+report_summary "clock tree: [dict size $late_groups] late gate groups, $dead buffers removed that drove nothing"
+
+# Late leaves of the ungated tree, the same way: the driver of each leaf net
+# whose registers are clocked on average more than TOP_CTS_LATE_LEAF ps
+# after the median is hooked afresh at the median less its own delay. In the
+# tenth build g_pair[1].u_quad_station's valid register hung 150 ps behind
+# a level-four node through the repair's wire buffers, was clocked 200 ps
+# after the median, and missed setup into u_slice3's quad_valid by 36.3 ps.
+set late_leaves {}
+foreach net [clock_leaf_nets $clk_root] {
+  set driver ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || [llength $registers] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set late [expr {[mean [lmap pin $registers {arrival $pin}]] - $median}]
+  if {$late > $::env(TOP_CTS_LATE_LEAF)} {
+    lappend late_leaves [list $driver $registers $late]
+  }
+}
+set dead 0
+foreach entry $late_leaves {
+  lassign $entry driver registers late
+  set leaf_input [$driver findITerm A]
+  set old_net [$leaf_input getNet]
+  set own_delay [expr {[mean [lmap pin $registers {arrival $pin}]] - [arrival $leaf_input]}]
+  $leaf_input disconnect
+  incr dead [remove_dead_chain $old_net]
+  estimate_parasitics -placement
+  set taps [late_taps $clk_root]
+  regsub -all {[^A-Za-z0-9_]} [$driver getName] _ label
+  set stages [hook_pin $leaf_input [expr {$median - $own_delay}] $taps $hook_master late_leaf_$label]
+  set offset [expr {[mean [lmap pin $registers {arrival $pin}]] - $median}]
+  report_summary [format "clock tree: late leaf %s (%d registers) from %.1f to %.1f ps after the median through %d buffers" \
+    [$driver getName] [llength $registers] $late $offset $stages]
+}
+report_summary "clock tree: [llength $late_leaves] late leaves hooked afresh, $dead buffers removed that drove nothing"
+
+# ----------------------------------------------------------------------------
 # Sinks at the mean latency
 # ----------------------------------------------------------------------------
 # Each SRAM clock pin is driven from the tree at the median register
@@ -657,16 +839,6 @@ set tree_net [move_loads_behind $port_net $hook_master clk_tree_delay_0 $port_po
 set tap_net [chain_to_point $port_net $port_point $tap_point $hook_master clk_trunk 0]
 report_summary [format "clock tree: trunk of %d repeaters to the tap at (%.1f, %.1f) um" \
   [llength $trunk_nets] [expr {[lindex $tap_point 0] / double($dbu)}] [expr {[lindex $tap_point 1] / double($dbu)}]]
-
-proc register_median {root} {
-  set latencies [lmap pin [tree_registers $root] {arrival $pin}]
-  foreach inst [$::block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend latencies {*}[lmap pin [tree_registers [[$inst findITerm GCLK] getNet]] {arrival $pin}]
-    }
-  }
-  return [median $latencies]
-}
 
 # Branches from the tap to the slice clk pins
 set chain_ends [dict create]
