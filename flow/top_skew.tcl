@@ -174,17 +174,20 @@ report_summary "skew: $kept clock gates' buffers to a slower flavour"
 # after that reference. The seventh build's mended top had two
 # u_store_sequencer registers 53.0 ps over the mean at SS, which this
 # stage's own timing on the flow's extraction read as 44.1 ps; hence a
-# target (SKEW_PORT_SPREAD) well under 50 ps. A register over
-# SKEW_PORT_SPREAD from the mean has its clock driver (the leaf buffer, else
-# the clock gate) take the next faster flavour where it is late and the
-# next slower where it is early; the swap stays only where the worst
-# deviation over the port registers that the driver clocks falls and the
+# target (SKEW_PORT_SPREAD) well under 50 ps. For a register over
+# SKEW_PORT_SPREAD from the mean, the clock buffers and gates ahead of it,
+# nearest first and up to port_levels of them, take in turn the next faster
+# flavour where it is late and the next slower where it is early; a swap
+# stays only where the register's own deviation falls, the worst over it and
+# the port registers that the driver clocks directly does not rise, and the
 # worst over all port registers does not rise (the eighth build's pass took
 # none, since it asked the worst over all to fall, and that register's own
-# driver had no slower flavour), setup at SS does not fall below
-# its start (or 0), the worst hold slack stays at SKEW_HOLD_TARGET or over
-# (or where it was, if lower), and the driver's clock pins stay within
-# SKEW_CLOCK_SLEW.
+# driver had no slower flavour), setup at SS does not fall below its start
+# (or 0), the worst hold slack stays at SKEW_HOLD_TARGET or over (or where it
+# was, if lower), and the register's clock pin and the driver's register
+# clock pins stay within SKEW_CLOCK_SLEW. On the tenth build's mended top
+# this took the worst port register from 109.1 to 100.0 ps (17 swaps with
+# six levels, a scratch run); the nearest driver alone took it to 108.7.
 proc next_faster {master_name} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $master_name]} {
@@ -194,6 +197,10 @@ proc next_faster {master_name} {
   }
   return ""
 }
+
+# Clock buffers and gates up to port_levels ahead of a port register may
+# change flavour for it (clock_path_drivers below)
+set port_levels 10
 
 # Clock pins of the clk registers on a port path (scan_en left out)
 proc port_register_pins {} {
@@ -277,6 +284,39 @@ proc clock_driver {pin_name} {
   return ""
 }
 
+# The clock buffers and gates ahead of a register, nearest first, up to
+# port_levels of them. A register whose own driver has no flavour left
+# in the needed direction (the mend's pads are of the slowest) is moved by a
+# driver further up: the eleventh build's mend left mask return registers
+# up to 72 ps before the mean behind three R pads each, on branches that the
+# tree stage had hooked at the median on the placement estimate
+proc clock_path_drivers {pin_name} {
+  set drivers {}
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return {}
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  set iterm [$inst findITerm CLK]
+  while {[llength $drivers] < $::port_levels && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
+    lappend drivers $driver
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return $drivers
+}
+
 proc driver_clock_pins {driver} {
   set pins {}
   set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
@@ -302,37 +342,46 @@ for {set round 0} {$round < 8} {incr round} {
   set changed 0
   dict for {name deviation} $deviations {
     if {abs($deviation) <= $::env(SKEW_PORT_SPREAD)} continue
-    set driver [clock_driver $name]
-    # A driver may step on in a later round (SL to L, then L to R)
-    if {$driver eq "" || [dict exists $tried "[$driver getName] [[$driver getMaster] getName]"]} continue
-    dict set tried "[$driver getName] [[$driver getMaster] getName]" 1
-    set master [$driver getMaster]
-    set other [expr {$deviation > 0 ? [next_faster [$master getName]] : [next_slower [$master getName]]}]
-    if {$other eq ""} continue
-    set setup_before [sta::worst_slack -corner $corner_name -max]
-    set hold_before [worst_hold]
-    # The database escapes brackets in names, the timer's names do not
-    set own_pins [lmap pin [driver_clock_pins $driver] {
-      set pin [string map {\\ ""} $pin]
-      expr {[dict exists $deviations $pin] ? $pin : [continue]}
-    }]
-    set own_before [tcl::mathfunc::max 0.0 {*}[lmap pin $own_pins {expr {abs([dict get $deviations $pin])}}]]
-    $driver swapMaster $other
-    lassign [port_spread $port_pins $corner_name $mean] worst_after worst_after_name deviations_after
-    set own_after [tcl::mathfunc::max 0.0 {*}[lmap pin $own_pins {expr {abs([dict get $deviations_after $pin])}}]]
-    set setup_after [sta::worst_slack -corner $corner_name -max]
-    set hold_after [worst_hold]
-    set slew [worst_clock_slew [driver_clock_pins $driver]]
-    if {$own_after < $own_before && abs($worst_after) <= abs($worst) && $setup_after >= min($setup_before, 0.0)
-        && $hold_after >= min($hold_before, $::env(SKEW_HOLD_TARGET)) && $slew <= $::env(SKEW_CLOCK_SLEW)} {
-      report_summary [format "skew ports: %s %s to %s for %s (%.1f ps), worst %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-        [$driver getName] [$master getName] [$other getName] $name $deviation $worst $worst_after \
-        $setup_before $setup_after $hold_before $hold_after]
-      set worst $worst_after
-      incr trimmed
-      incr changed
-    } else {
-      $driver swapMaster $master
+    set deviation [dict get [lindex [port_spread [list $name] $corner_name $mean] 2] $name]
+    if {abs($deviation) <= $::env(SKEW_PORT_SPREAD)} continue
+    foreach driver [clock_path_drivers $name] {
+      # A driver may step on in a later round (SL to L, then L to R)
+      if {[dict exists $tried "[$driver getName] [[$driver getMaster] getName] [expr {$deviation > 0}]"]} continue
+      dict set tried "[$driver getName] [[$driver getMaster] getName] [expr {$deviation > 0}]" 1
+      set master [$driver getMaster]
+      set other [expr {$deviation > 0 ? [next_faster [$master getName]] : [next_slower [$master getName]]}]
+      if {$other eq ""} continue
+      set setup_before [sta::worst_slack -corner $corner_name -max]
+      set hold_before [worst_hold]
+      # The database escapes brackets in names, the timer's names do not
+      set own_pins [lmap pin [driver_clock_pins $driver] {
+        set pin [string map {\\ ""} $pin]
+        expr {[dict exists $deviations $pin] ? $pin : [continue]}
+      }]
+      lappend own_pins $name
+      set own_before [tcl::mathfunc::max 0.0 {*}[lmap pin $own_pins {expr {abs([dict get $deviations $pin])}}]]
+      $driver swapMaster $other
+      lassign [port_spread $port_pins $corner_name $mean] worst_after worst_after_name deviations_after
+      set own_after [tcl::mathfunc::max 0.0 {*}[lmap pin $own_pins {expr {abs([dict get $deviations_after $pin])}}]]
+      set setup_after [sta::worst_slack -corner $corner_name -max]
+      set hold_after [worst_hold]
+      set slew [worst_clock_slew [concat [list $name] [lmap pin [driver_clock_pins $driver] {
+        expr {[string match */CLK $pin] ? [string map {\\ ""} $pin] : [continue]}}]]]
+      if {abs([dict get $deviations_after $name]) < abs($deviation) && $own_after <= $own_before
+          && abs($worst_after) <= abs($worst) && $setup_after >= min($setup_before, 0.0)
+          && $hold_after >= min($hold_before, $::env(SKEW_HOLD_TARGET)) && $slew <= $::env(SKEW_CLOCK_SLEW)} {
+        report_summary [format "skew ports: %s %s to %s for %s (%.1f to %.1f ps), worst %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+          [$driver getName] [$master getName] [$other getName] $name $deviation [dict get $deviations_after $name] \
+          $worst $worst_after $setup_before $setup_after $hold_before $hold_after]
+        set worst $worst_after
+        set deviations $deviations_after
+        set deviation [dict get $deviations_after $name]
+        incr trimmed
+        incr changed
+        if {abs($deviation) <= $::env(SKEW_PORT_SPREAD)} break
+      } else {
+        $driver swapMaster $master
+      }
     }
   }
   if {$changed == 0} break
