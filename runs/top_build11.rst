@@ -150,6 +150,34 @@ eight threads, route, ECO and mend at fifteen:
   Repaired: setup -24.8 ps (TNS -766.5 ps, bin_store_ready into
   u_store_sequencer bin_store_data), hold -61.6 ps at SS on one endpoint;
   54,655 cells.
+- Detailed route (3,090 s): 0 markers; setup -88.9 ps at SS (u_slice3 and
+  u_slice2 quad_valid and cfg_clear, the slice clk pins early on the
+  extracted trunk), hold -61.8 ps at SS, -56.4 ps at FF.
+- ECO (3,318 s): 924 new cells, 154 resized, whole route with 0 markers;
+  setup -61.8 ps (TNS -1,295.3 ps), hold -1.7 ps at SS and -20.5 ps at FF;
+  55,579 cells.
+- Mend (3,732 s): slice clk pins padded from 425.5 to 448.7 ps up to 495.2
+  to 498.7 ps (10 pads, target 487.8 ps). Port registers -138.3 to +32.8 ps
+  from sign-off's mean at SS on the ECO's extraction: the branches that the
+  tree stage had hooked at the median on its estimate came out up to 138
+  ps early once routed; 303 pads on 103 registers (at most three each)
+  left them at -72.0 to +32.8 ps. repair_design 1,065 cells, repair_timing
+  to -14.7 ps, hold +13.0 ps at FF before the route; 1,480 new cells, 51
+  resized. After the whole route (0 markers): setup -42.5 ps, hold -13.9
+  ps at SS, -13.3 ps at TT and -13.2 ps at FF; the flavour passes took
+  them to -19.8 ps (172 cells faster) and hold +8.4, -0.8 and -7.4 ps (58
+  cells slower); the slew pass swapped 8 drivers and left 1.
+- Skew (164 s): 4 clock gates' buffers slower (u_store_sequencer's output
+  gate clones, setup -19.8 to -3.1 ps); port pass 12 swaps up the clock
+  paths, worst port register -78.1 to -34.7 ps from the mean at SS
+  (u_mask_return blend_valid[2] -78.1 to -34.5 ps through its leaf and
+  three hook repeaters), hold at FF -7.4 to -5.3 ps.
+- Final (220 s): 57,059 cells, utilisation 75.8%, SLVT 2.1%; setup -3.1
+  ps (TNS -6.0 ps: u_mask_return's g_slice[2] mask gate enable, then
+  bin_store_data[178] and u_slice3 cfg_clear), hold +8.4 ps at SS, -5.3 ps
+  at FF (TNS -11.3 ps, three scan SI pins of u_mask_return and
+  u_registers); slew 4 pins over 320 ps (place21673/A 407.0 ps,
+  place19037/A 347.7 ps, _0989_/B 330.1 ps, _0824_/B 324.6 ps).
 
 5 Sign-off and own checks
 =========================

@@ -311,24 +311,43 @@ if {$reserved_m6 > 0} {
   }
   verdict "M6 bands free of supply" [expr {$crossing == 0}] "$crossing supply shapes inside"
 
-  # Routed wires and the M6 ends of V5 vias must stay out of the bands too
+  # Routed wires and the M6 ends of V5 vias must stay out of the bands too,
+  # walked with the wire decoder (dbWire has no shape list here: getShapes
+  # stopped the slice's run of this item, so the routed slice's floorplan
+  # check had not finished since it was written)
   set routed 0
   set intruding {}
+  set half_width [expr {[$m6 getWidth] / 2}]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set layer [expr {$via eq "NULL" ? "NULL" : [$via getTopLayer]}]
+    $decoder begin $wire
+    set last ""
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set y_low [lindex $point 1]
+        set y_high $y_low
+        if {$last ne ""} {
+          set y_low [expr {min($y_low, [lindex $last 1])}]
+          set y_high [expr {max($y_high, [lindex $last 1])}]
+        }
+        set last $point
+        if {$layer ne $m6} continue
+      } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
+        set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        if {$via eq "NULL" || [$via getTopLayer] ne $m6 || $last eq ""} continue
+        set y_low [lindex $last 1]
+        set y_high $y_low
       } else {
-        set layer [$shape getTechLayer]
+        set last ""
+        continue
       }
-      if {$layer ne $m6} continue
       foreach band $bands {
-        if {[$shape yMin] < [lindex $band 1] && [$shape yMax] > [lindex $band 0]} {
+        if {$y_low - $half_width < [lindex $band 1] && $y_high + $half_width > [lindex $band 0]} {
           lappend intruding [$net getName]
         }
       }
