@@ -81,6 +81,13 @@ tenth top build, ECO            top    ECO               -89.5     -1,332.0   8.
 tenth top build, mend           top    mend              -36.3     -50.6      25.7, 9.2         --          0        75.7%   top_build10.rst
 tenth top build, final          top    final             -36.3     -50.6      25.7, 9.2         --          0        75.7%   top_build10.rst
 tenth top build, sign-off       top    final, sign-off   -36.3     -50.6      25.7, 9.2         --          0        75.7%   top_build10.rst
+late branches, tree (scratch)   top    clock tree        -48.7     -4,411.3   -66.5, -59.3      --          --       75.6%   top_build11.rst
+slew repeaters (trial)          top    stopped in DR     --        --         --                --          747      --      top_build11.rst
+eleventh top build, GR          top    global route      -24.8     -766.5     -61.6, -54.6      0           --       --      top_build11.rst
+eleventh top build, route       top    detailed route    -88.9     -3,721.1   -61.8, -56.4      0           0        --      top_build11.rst
+eleventh top build, ECO         top    ECO               -61.8     -1,295.3   -1.7, -20.5       --          0        --      top_build11.rst
+eleventh top build, mend        top    mend              -19.8     -85.9      8.4, -7.4         --          0        --      top_build11.rst
+eleventh top build, final       top    final             -3.1      -6.0       8.4, -5.3         --          0        75.8%   top_build11.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first
