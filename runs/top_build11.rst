@@ -182,9 +182,97 @@ eight threads, route, ECO and mend at fifteen:
 5 Sign-off and own checks
 =========================
 
-To be completed.
+``signoff run signoff/zrop_slice.toml --record -j 2 --out
+build/signoff/zrop_slice`` at commit 2d509d5 on the tenth build's slice
+(beside the top's tree stage and global route, 3,000 s): SIGNOFF PASS, 28
+passed, with the tenth build's figures (setup +10.6 ps at SS, hold +3.9 ps
+at FF, port skew 40.0 ps, power 53.8 mW).
+
+``signoff run signoff/zrop_top.toml --record -j 6 --out
+build/signoff/zrop_top`` on the eleventh build's final database at commit
+44c2f88 (3,936 s beside the own checks): SIGNOFF OPEN, 27 passed; open
+slack and electrical, each on its row in signoff/pending; nothing failed.
+runs/signoff.csv holds the recorded figures.
+
+=============  ======  ====================================================
+Check          Result  Figure
+=============  ======  ====================================================
+slack          open    setup -3.1 ps at SS (u_reset core_rst_n_q into
+                       u_mask_return's g_slice[2] mask gate enable; 3 of
+                       16,038 endpoints, -6.0 ps in all); hold -0.8 ps at
+                       TT and -5.3 ps at FF (u_mask_return blend_valid[1]
+                       into g_slice[0].tag[7] SI; 3 endpoints, -11.3 ps in
+                       all), in func and shift
+clocks         pass    port skew 34.7 ps at SS, 30.1 ps at TT, 33.7 ps at
+                       FF (u_load_router in_layer[8] and u_mask_return
+                       blend_valid[2], both early); clock-pin slew 51.1 ps
+                       at TT
+electrical     open    4 pins over 0.32 ns at SS, 2 at TT, 1 at FF;
+                       place21673/A 0.407 ns
+crossings      pass
+equiv, rtl     pass
+gatesim        pass    24 of 24 items; quad latency 15 cycles
+drc            pass    0 markers
+lvs, routing   pass    0 router markers, 0 opens of 49,045 nets
+ir             pass    1.26% (8.79 mV) on VSS, 1.25% on VDD
+power          pass    254.1 mW
+mutants        pass
+levels         pass
+=============  ======  ====================================================
+
+Own checks on the same databases:
+
+==========================  ======  ==========================================
+Check                       Result  Figure
+==========================  ======  ==========================================
+make flat-timing            fail    func SS -29.7 ps (bin_store_ready into
+                                    u_store_sequencer bin_store_data[178],
+                                    top-internal; the top's own timing reads
+                                    -2.1 ps there); every slice port path
+                                    passes (+26.0 ps at worst, u_slice3's
+                                    outputs); func FF hold -5.3 ps (the
+                                    top's scan SI pins); shift SS passes;
+                                    shift FF hold -0.7 ps (blend_valid[0]
+                                    output)
+make check-floorplan-top    pass    utilisation 75.8%, pins, layers, chains
+make check-channel-top      pass    8.64 um
+make check-slvt-top         pass    2.1%
+make check-busplan-top      fail    15 layer items, as in the tenth build
+make check-slice            fail    port window +39.4 ps at SS against the
+                                    project's 30 ps (+36.0 TT, +34.2 FF);
+                                    floorplan and SLVT (0.7%) pass
+make scan-flush-top         --      running at this record's commit; the
+                                    SDF flushes were not run on this build
+==========================  ======  ==========================================
+
+make check-slice had not printed a floorplan verdict since its 'M6 bands
+free of signals' item was written: the item called dbWire getShapes,
+which this OpenROAD lacks, and the check stopped there (the tenth build's
+record took the items printed before it for a pass). The item now walks
+the wires with the wire decoder (commit c7aac72); it passes on the slice
+and fails on a copy of it with one M6 wire put inside a band.
+
+Against the tenth build: setup -36.3 to -3.1 ps, port skew 108.7 ps to
+34.7 ps (clocks pass), hold +9.2 to -5.3 ps at FF (the mend's whole route
+left three scan SI pins), slew 3 to 4 pins (371.7 to 407.0 ps), flat
+func -17.1 to -29.7 ps on the same top-internal path, with every slice
+port path now passing (u_slice3 quad_valid was -5.6 ps).
 
 6 Open
 ======
 
-To be completed.
+- Top slack: setup -3.1 ps at SS on 3 endpoints and hold -5.3 ps at FF,
+  -0.8 ps at TT on 3 scan SI pins. The mend's whole route moves routed
+  timing by tens of ps (setup -14.7 to -42.5 ps, hold at FF +13.0 to
+  -13.2 ps across it), and the flavour passes after it found nothing more
+  (a second round on the skew stage's database, scratch run, changed
+  nothing); the misses need buffers, that is new wires.
+- Top slew: 4 pins over 320 ps on nets that the mend's route drew long;
+  repeaters by an incremental route diverged (section 3.2).
+- The tree stage hooks late branches at the median on its placement
+  estimate; routed, the hooked branches came out up to 138 ps early, and
+  the mend's three pads a register and the skew stage's flavours had to
+  take them back. Hooking at the median of the routed estimate, or more
+  pads, would leave less to the later stages.
+- Flat timing: -29.7 ps on bin_store_ready into bin_store_data; bus plan
+  layers; the slice's own 30 ps port window; mutant survivor 18.
