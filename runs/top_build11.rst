@@ -241,7 +241,8 @@ make check-busplan-top      fail    15 layer items, as in the tenth build
 make check-slice            fail    port window +39.4 ps at SS against the
                                     project's 30 ps (+36.0 TT, +34.2 FF);
                                     floorplan and SLVT (0.7%) pass
-make scan-flush-top         --      running at this record's commit; the
+make scan-flush-top         pass    13 of 13 chains without delays (6,558
+                                    top flops, the slices' 8 chains); the
                                     SDF flushes were not run on this build
 ==========================  ======  ==========================================
 

@@ -27,7 +27,7 @@ commit 2d509d5, SIGNOFF PASS. The top is the eleventh build, made by make
 from its tree stage on the tenth build's placement (runs/top_build11.rst;
 RTL of 1fa0ce9, flow of 44c2f88); its figures are its final stage and its
 sign-off with --record at commit 44c2f88, SIGNOFF OPEN (slack and
-electrical open, nothing failed). CI last passed 9 of 9 at 6a7b3c1.
+electrical open, nothing failed). CI passed 9 of 9 at fd020ce.
 runs/signoff.csv holds sign-off's recorded figures.
 
 | Target | Specification | Measured | Run |
@@ -52,7 +52,7 @@ runs/signoff.csv holds sign-off's recorded figures.
 | Top static IR drop | at most 2.0%; slice and top together at most 3% | 1.26% (8.79 mV); with the slice's 0.42%, 1.68% | top sign-off |
 | Flat timing, func | 0 ps | setup -29.7 ps at SS (bin_store_ready into u_store_sequencer bin_store_data, top-internal); every slice port path passes (+26.0 ps at worst); hold -5.3 ps at FF (the top's scan SI pins); shift passes at SS, hold -0.7 ps at FF (blend_valid[0] output); the slices' SRAMs derated by 10% | make flat-timing |
 | Channel between slices | at most 12 um | 8.64 um | check-channel-top |
-| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays and with SDF at SS and at FF on the tenth build; the eleventh build's flush without delays was still running at this commit | scan-flush-slice, scan-flush-top, scan-flush-top-sdf |
+| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays on the eleventh build; with SDF delays at SS and at FF, 13 of 13 on the tenth build (not run on the eleventh) | scan-flush-slice, scan-flush-top, scan-flush-top-sdf |
 | SLVT share | at most 35% per level | slice 0.7%, top 2.1% | make check-slice, check-slvt-top |
 | Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at 2d509d5; top SIGNOFF OPEN (27 passed; open slack, electrical) at 44c2f88 | slice and top sign-off |
 
