@@ -1,21 +1,9 @@
 # ============================================================================
-# top_skew.tcl : zrop_top capture clock delay by flavour on the routed
-# database, without new wires
+# top_skew.tcl : clock flavour trims on the routed top
 # ============================================================================
-# After the mend (flow/top_mend.tcl) the seventh build's top still missed
-# setup at SS by 7.8 ps on u_store_sequencer bin_store_data: bin_store_ready's
-# path through the output enable, every cell of it already of the SL flavour,
-# into registers whose gated clock arrives about 100 ps before the register
-# that the port budget refers to. A later capture clock is the remaining
-# means without new wires. For each register that misses setup at SS behind
-# a clock gate, the clock buffers between that gate and its registers take
-# the next slower flavour (L to R; the flavours share their layout pins, so
-# every wire stays), all at once for one gate. The change stays only where
-# the total negative setup slack at SS improves and its worst slack does not
-# fall, the worst hold slack of every loaded
-# corner stays at SKEW_HOLD_TARGET or over (or where it was, if lower), and
-# no clock pin of the gate's registers goes over SKEW_CLOCK_SLEW. A second
-# pass trims the port registers' clock spread (below).
+# The routed top's remaining setup, port skew and hold misses are mended by
+# clock delay alone. A cell takes another flavour of its own size (L, R or
+# SL), which keeps its layout pins, so every wire stays.
 
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -113,6 +101,14 @@ proc worst_clock_slew {pins} {
   return $worst
 }
 
+# ----------------------------------------------------------------------------
+# Gated capture clocks
+# ----------------------------------------------------------------------------
+# For each register that misses setup at SS behind a clock gate, the buffers
+# between the gate and its registers take the next slower flavour, all at
+# once. The change stays where the total negative setup slack improves, the
+# worst setup slack does not fall, hold stays at SKEW_HOLD_TARGET (or where
+# it was) and the clock pins stay within SKEW_CLOCK_SLEW.
 set gates [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
                 -slack_max $::env(SKEW_SETUP_MARGIN)] {
@@ -165,29 +161,18 @@ report_summary "skew: $kept clock gates' buffers to a slower flavour"
 # ----------------------------------------------------------------------------
 # Port registers' clock spread
 # ----------------------------------------------------------------------------
-# Sign-off holds every register on a port path within 50 ps of its clock's
-# mean register latency at every corner, each latency taken midway between
-# early and late over every register of the clock (::clock_arrival in
-# /opt/signoff/sdc.tcl, which the SDC sources); this pass measures the same
-# way at the first timing corner, the mean once a round. Up to the ninth
-# build it took the port registers' own mean of late arrivals, about 40 ps
-# after that reference. The seventh build's mended top had two
-# u_store_sequencer registers 53.0 ps over the mean at SS, which this
-# stage's own timing on the flow's extraction read as 44.1 ps; hence a
-# target (SKEW_PORT_SPREAD) well under 50 ps. For a register over
-# SKEW_PORT_SPREAD from the mean, the clock buffers and gates ahead of it,
-# nearest first and up to port_levels of them, take in turn the next faster
-# flavour where it is late and the next slower where it is early; a swap
-# stays only where the register's own deviation falls, the worst over it and
-# the port registers that the driver clocks directly does not rise, and the
-# worst over all port registers does not rise (the eighth build's pass took
-# none, since it asked the worst over all to fall, and that register's own
-# driver had no slower flavour), setup at SS does not fall below its start
-# (or 0), the worst hold slack stays at SKEW_HOLD_TARGET or over (or where it
-# was, if lower), and the register's clock pin and the driver's register
-# clock pins stay within SKEW_CLOCK_SLEW. On the tenth build's mended top
-# this took the worst port register from 109.1 to 100.0 ps (17 swaps with
-# six levels, a scratch run); the nearest driver alone took it to 108.7.
+# Sign-off holds every register on a port path within 50 ps of the clock's
+# mean register latency at every corner, each latency midway between early
+# and late (::clock_arrival, which the SDC sources). This pass measures the
+# same way at the first timing corner. For a register over SKEW_PORT_SPREAD
+# from the mean, the clock buffers and gates ahead of it, nearest first, take
+# the next faster flavour where it is late and the next slower where it is
+# early. A swap stays only where the register's own deviation falls, the
+# worst over the registers that the driver clocks and over all port
+# registers does not rise, setup at SS does not fall below its start (or 0),
+# hold stays at SKEW_HOLD_TARGET (or where it was) and the clock pins stay
+# within SKEW_CLOCK_SLEW. SKEW_PORT_SPREAD sits well under 50 ps, since the
+# flow's extraction and sign-off's differ by some ps.
 proc next_faster {master_name} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $master_name]} {
@@ -198,8 +183,7 @@ proc next_faster {master_name} {
   return ""
 }
 
-# Clock buffers and gates up to port_levels ahead of a port register may
-# change flavour for it (clock_path_drivers below)
+# Drivers ahead of a register that may change flavour for it
 set port_levels 10
 
 # Clock pins of the clk registers on a port path (scan_en left out)
@@ -256,40 +240,10 @@ proc port_spread {pins corner_name mean} {
   return [list $worst $worst_name $deviations]
 }
 
-# The register is found through the timer: the database escapes brackets in
-# instance names, so that findInst with the timer's name found no register
-# with a bracket in its name (every port register of the eighth build's
-# pass, which swapped none)
-proc clock_driver {pin_name} {
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    return ""
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {$inst eq "NULL"} {
-    return ""
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      if {[regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
-        return $driver
-      }
-    }
-  }
-  return ""
-}
-
-# The clock buffers and gates ahead of a register, nearest first, up to
-# port_levels of them. A register whose own driver has no flavour left
-# in the needed direction (the mend's pads are of the slowest) is moved by a
-# driver further up: the eleventh build's mend left mask return registers
-# up to 72 ps before the mean behind three R pads each, on branches that the
-# tree stage had hooked at the median on the placement estimate
+# The clock buffers and gates ahead of a register or a slice, nearest first,
+# up to port_levels of them. A driver further up can move a register whose
+# own driver has no flavour left in the needed direction (the mend's pads
+# are of the slowest).
 proc clock_path_drivers {pin_name} {
   set drivers {}
   set pin [get_pins -quiet $pin_name]
@@ -301,6 +255,9 @@ proc clock_path_drivers {pin_name} {
     return {}
   }
   set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm clk]
+  }
   while {[llength $drivers] < $::port_levels && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
     set net [$iterm getNet]
     if {[llength [$net getBTerms]]} break
@@ -389,6 +346,121 @@ for {set round 0} {$round < 8} {incr round} {
 lassign [port_spread $port_pins $corner_name [clock_mean_latency $corner_name]] worst_end worst_name
 report_summary [format "skew ports: %d clock drivers swapped, worst %.1f to %.1f ps from the mean at %s (%s)" \
   $trimmed $worst_start $worst_end $corner_name $worst_name]
+
+# ----------------------------------------------------------------------------
+# Setup and hold by clock flavour
+# ----------------------------------------------------------------------------
+# The mend's whole route moves the clock arrivals of neighbouring registers
+# apart by tens of ps, and its flavour passes change only data cells. For
+# each endpoint under its target at any corner (scan_en free, so that scan
+# SI pins count), the clock buffers and gates ahead of the capturing and the
+# launching register, nearest first, take the next flavour that moves the
+# capture edge away from the data (later for setup, earlier for hold) or the
+# launch edge the other way. A swap stays only where the endpoints' total
+# shortfall against the target over the corners falls, the worst slack of
+# that check does not fall, the other check's worst slack stays at its
+# target or where it was, no port register goes past SKEW_PORT_SPREAD (or
+# its own start) and the driver's register clock pins stay within
+# SKEW_CLOCK_SLEW.
+proc check_shortfall {check target} {
+  set worst 1e9
+  set total 0.0
+  foreach timing_corner $::env(TIMING_CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack -corner $timing_corner -$check])}]
+    foreach path [find_timing_paths -path_delay $check -corner $timing_corner -group_path_count 5000 \
+                    -endpoint_path_count 1 -slack_max $target] {
+      set total [expr {$total + [get_property $path slack] - $target}]
+    }
+  }
+  return [list $worst $total]
+}
+
+proc port_worst {} {
+  set mean [clock_mean_latency $::corner_name]
+  return [expr {abs([lindex [port_spread $::port_pins $::corner_name $mean] 0])}]
+}
+
+proc register_clock_slew {driver} {
+  return [worst_clock_slew [lmap pin [driver_clock_pins $driver] {
+    expr {[string match */CLK $pin] ? [string map {\\ ""} $pin] : [continue]}}]]
+}
+
+proc clock_flavour_pass {check} {
+  set other_check [expr {$check eq "max" ? "min" : "max"}]
+  set targets [dict create max $::env(SKEW_SETUP_MARGIN) min $::env(SKEW_HOLD_TARGET)]
+  set target [dict get $targets $check]
+  set other_target [dict get $targets $other_check]
+  set title [expr {$check eq "max" ? "skew setup" : "skew hold"}]
+  lassign [check_shortfall $check $target] worst_start total_start
+  set other_floor [expr {min([lindex [check_shortfall $other_check $other_target] 0], $other_target)}]
+  set port_limit [expr {max($::env(SKEW_PORT_SPREAD), [port_worst])}]
+  set later [expr {$check eq "max" ? "capture" : "launch"}]
+  set swaps 0
+  set tried [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    set endpoints {}
+    foreach timing_corner $::env(TIMING_CORNERS) {
+      foreach path [find_timing_paths -path_delay $check -corner $timing_corner -group_path_count 50 \
+                      -endpoint_path_count 1 -slack_max $target] {
+        set endpoint [get_property $path endpoint]
+        set moves {}
+        set capture [get_cells -of_objects $endpoint]
+        set clock_pin [get_pins -quiet [get_full_name $capture]/clk]
+        if {$clock_pin eq ""} {
+          set clock_pin [get_pins -quiet [get_full_name $capture]/CLK]
+        }
+        if {$clock_pin eq ""} continue
+        foreach driver [clock_path_drivers [get_full_name $clock_pin]] {
+          lappend moves [list $driver [expr {$later eq "capture" ? "slower" : "faster"}]]
+        }
+        set launch [get_full_name [get_property $path startpoint]]
+        if {[regexp {/(CLK|clk)$} $launch]} {
+          foreach driver [clock_path_drivers $launch] {
+            lappend moves [list $driver [expr {$later eq "launch" ? "slower" : "faster"}]]
+          }
+        }
+        lappend endpoints [list [get_full_name $endpoint] $moves]
+      }
+    }
+    set changed 0
+    foreach entry $endpoints {
+      lassign $entry endpoint moves
+      foreach move $moves {
+        lassign $move driver direction
+        set master [$driver getMaster]
+        set key "[$driver getName] [$master getName] $direction"
+        if {[dict exists $tried $key]} continue
+        dict set tried $key 1
+        set other [expr {$direction eq "faster" ? [next_faster [$master getName]] : [next_slower [$master getName]]}]
+        if {$other eq ""} continue
+        lassign [check_shortfall $check $target] worst_before total_before
+        $driver swapMaster $other
+        lassign [check_shortfall $check $target] worst_after total_after
+        if {$total_after > $total_before && $worst_after >= $worst_before
+            && [lindex [check_shortfall $other_check $other_target] 0] >= $other_floor
+            && [register_clock_slew $driver] <= $::env(SKEW_CLOCK_SLEW)
+            && [port_worst] <= $port_limit} {
+          report_summary [format "%s: %s %s to %s for %s, worst %.1f to %.1f ps, shortfall %.1f to %.1f ps" \
+            $title [$driver getName] [$master getName] [$other getName] $endpoint $worst_before $worst_after \
+            $total_before $total_after]
+          incr swaps
+          incr changed
+          break
+        }
+        $driver swapMaster $master
+      }
+    }
+    if {$changed == 0} break
+  }
+  lassign [check_shortfall $check $target] worst_end total_end
+  report_summary [format "%s: %d clock drivers swapped, worst %.1f to %.1f ps, shortfall %.1f to %.1f ps" \
+    $title $swaps $worst_start $worst_end $total_start $total_end]
+}
+
+unset_case_analysis [get_ports scan_en]
+clock_flavour_pass max
+clock_flavour_pass min
+set_case_analysis 0 [get_ports scan_en]
 
 unset_case_analysis [get_ports scan_en]
 hold_summary "skew"
