@@ -51,7 +51,65 @@ foreach slice $slices {
 # Constraints and clocks
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+
+# The SDC is read from a copy in which the port budgets' mean clock arrival
+# (::clock_arrival, sourced by the SDC) counts only the top's own registers,
+# as at the top's sign-off, which skips the slice and SRAM macros. With the
+# slices' registers counted the budgets would refer to a clock about 30 ps
+# later.
+set slice_names [lmap slice $slices {get_full_name $slice}]
+set macro_cells {fakeregfile_64x64 fakeram_256x128}
+set top_latency_calls 0
+
+proc top_register_latencies {skip} {
+  incr ::top_latency_calls
+  set kept {}
+  dict for {clock pins} [::clock_arrival::all_latencies [concat $skip $::macro_cells]] {
+    dict for {pin corners} $pins {
+      set inside 0
+      for {set owner [[$pin instance] parent]} {$owner ne "NULL"} {set owner [$owner parent]} {
+        if {[sta::get_full_name $owner] in $::slice_names} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        dict set kept $clock $pin $corners
+      }
+    }
+    if {![dict exists $kept $clock]} {
+      error "no register of $clock is left outside the slices"
+    }
+  }
+  return $kept
+}
+
+set arrival_source {source /opt/signoff/sdc.tcl}
+set file [open $::env(SDC)]
+set lines [split [read $file] \n]
+close $file
+set at [lsearch -all -exact [lmap line $lines {string trim $line}] $arrival_source]
+if {[llength $at] != 1} {
+  puts "FLAT TIMING FAILED: $::env(SDC) sources /opt/signoff/sdc.tcl [llength $at] times, expected once"
+  exit 1
+}
+set lines [linsert $lines [expr {$at + 1}] \
+  {rename ::clock_arrival::latencies ::clock_arrival::all_latencies} \
+  {proc ::clock_arrival::latencies {{skip {}}} {::top_register_latencies $skip}}]
+
+set top_sdc [file rootname $::env(REPORT)].sdc
+set file [open $top_sdc w]
+puts -nonewline $file [join $lines \n]
+close $file
+
+if {[catch {read_sdc $top_sdc} message]} {
+  puts "FLAT TIMING FAILED: $top_sdc: $message"
+  exit 1
+}
+if {$top_latency_calls == 0} {
+  puts "FLAT TIMING FAILED: $top_sdc took no clock arrival from the top's registers"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 
 # The top's constraints derate only its own SRAM. The slices' SRAMs have a
@@ -75,6 +133,10 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 puts $report [format "mode %s  corner %s  setup WNS %.1f ps  TNS %.1f ps  hold WNS %.1f ps" \
   $::env(MODE) $::env(CORNER) $setup_slack $setup_tns $hold_slack]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock pin
+  puts $report [format "%-5s port budgets refer to %s" $clock $pin]
+}
 close $report
 
 report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORT)
