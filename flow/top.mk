@@ -323,9 +323,7 @@ TOP_MEND                 ?= 1
 TOP_MEND_SETUP_MARGIN    := 5
 TOP_MEND_HOLD_TARGET     := 3
 TOP_MEND_SLEW_TARGET     := 310
-# repair_design leaves 40% of the slew limit spare, because the whole route
-# after it can draw a net at up to twice the ECO route's capacitance.
-TOP_MEND_SLEW_MARGIN     := 40
+TOP_MEND_SLEW_MARGIN     := 25
 TOP_MEND_SLEW_CHECK      := 305
 TOP_MEND_SWAP_SETUP_SLACK := 30
 TOP_MEND_HOLD_BUFFER     := BUFx2_ASAP7_75t_R
