@@ -24,7 +24,26 @@ foreach path [concat $::env(TOP_NETLIST) $::env(SLICE_NETLIST) $::env(TOP_SPEF) 
 # ----------------------------------------------------------------------------
 # Both levels are read as netlists, so the slices are timed through their
 # own cells and wires rather than through their Liberty views.
+#
+# The kit's clock gates (ICG*) put the condition ENA + !ENA * SE on their
+# falling CLK to GCLK arc. With scan_en at 1 it holds, and the timer then
+# drops the unconditional arc, the only one that passes a rising edge, so no
+# gated register is clocked in shift. The libraries are read from copies
+# without that condition.
+set liberty_copies [file rootname $::env(REPORT)]_liberty
+file mkdir $liberty_copies
 foreach lib $::env(LIBS) {
+  if {[file extension $lib] eq ".lib"} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text] > 0} {
+      set lib $liberty_copies/[file tail $lib]
+      set file [open $lib w]
+      puts -nonewline $file $text
+      close $file
+    }
+  }
   read_liberty $lib
 }
 read_verilog $::env(SLICE_NETLIST)
@@ -124,6 +143,71 @@ set_timing_derate -early 0.90 -cell_delay $slice_srams
 set_timing_derate -late 1.10 -cell_delay $slice_srams
 
 # ----------------------------------------------------------------------------
+# Clocked registers
+# ----------------------------------------------------------------------------
+# A register whose clock the mode's constants stop has no checks and would
+# drop out of the results unseen. Every register of both levels must see a
+# clock at each edge on which it launches or captures.
+proc active_edges {vertex} {
+  set found {}
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" setup hold}} {
+      foreach arc [$edge timing_arcs] {
+        lappend found [$arc from_edge_name]
+      }
+    }
+  }
+  $edges finish
+  return [lsort -unique $found]
+}
+
+sta::worst_slack_cmd max
+set registers [dict create top 0 slices 0]
+set clocked [dict create top 0 slices 0]
+set unclocked {}
+foreach pin [sta::all_registers -clock_pins] {
+  set level top
+  for {set owner [[$pin instance] parent]} {$owner ne "NULL"} {set owner [$owner parent]} {
+    if {[sta::get_full_name $owner] in $slice_names} {
+      set level slices
+      break
+    }
+  }
+  dict incr registers $level
+
+  set vertex [lindex [$pin vertices] 0]
+  set edges [active_edges $vertex]
+  set missing [expr {[llength $edges] == 0}]
+  foreach edge $edges {
+    if {[dict size [::clock_arrival::edges $vertex $edge max]] == 0} {
+      set missing 1
+    }
+  }
+  if {$missing} {
+    lappend unclocked [get_full_name $pin]
+  } else {
+    dict incr clocked $level
+  }
+}
+
+set clocked_line [format "registers clocked: top %d of %d, slices %d of %d" \
+  [dict get $clocked top] [dict get $registers top] \
+  [dict get $clocked slices] [dict get $registers slices]]
+puts "FLAT TIMING $clocked_line"
+if {[dict get $registers slices] == 0 || [llength $unclocked] > 0} {
+  set report [open $::env(REPORT) w]
+  puts $report $clocked_line
+  foreach name [lsort $unclocked] {
+    puts $report "no clock  $name"
+  }
+  close $report
+  puts "FLAT TIMING FAILED: [llength $unclocked] registers without a clock in $::env(MODE) mode, listed in $::env(REPORT)"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 set report [open $::env(REPORT) w]
@@ -133,6 +217,7 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 puts $report [format "mode %s  corner %s  setup WNS %.1f ps  TNS %.1f ps  hold WNS %.1f ps" \
   $::env(MODE) $::env(CORNER) $setup_slack $setup_tns $hold_slack]
+puts $report $clocked_line
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   regexp {^([^,]+),(.*)$} $key -> clock pin
   puts $report [format "%-5s port budgets refer to %s" $clock $pin]
