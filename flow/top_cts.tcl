@@ -542,21 +542,15 @@ report_summary [format "clock tree: gated registers at median %.1f ps, %d delay 
 # ----------------------------------------------------------------------------
 # Late clock gates
 # ----------------------------------------------------------------------------
-# The tree builder clusters clock gates coarsely. In the tenth build it hung
-# u_mask_return's four mask gates, in the north strip, on one leaf net from
-# a level-three node 550 um south, which its clock net repair buffered as a
-# chain of ten wire buffers: their 96 registers were clocked about 150 ps
-# after the median, and sign-off read a port skew of 108.7 ps
-# (runs/top_build10.rst). Clock gates whose registers are clocked on average
-# more than TOP_CTS_LATE_GATE ps after the median are therefore taken off
-# their net, one group for each net, and driven by a buffer of their own at
-# the group's centre. That buffer is hooked onto the tree as the SRAM pins
-# are below, at the median less the group's measured delay from the buffer
-# to its registers. Taps are the tree's nets with at most a quarter of the
-# clock's registers below them, so that no hook's first wire loads the
-# trunk ahead of the tree's root (a trial with every net as a tap moved the
-# median 92 ps, runs/top_build10.rst section 2.2). The buffers that then
-# drive nothing are removed.
+# The tree builder clusters clock gates coarsely and can hang a group of
+# them far from its node behind a chain of wire buffers. Clock gates whose
+# registers are clocked on average more than TOP_CTS_LATE_GATE ps after the
+# median are taken off their net, one group for each net, and driven by a
+# buffer of their own at the group's centre. That buffer is hooked onto the
+# tree as the SRAM pins are below, at the median less the group's measured
+# delay to its registers. Taps are the tree's nets with at most a quarter of
+# the clock's registers below them, so that no hook's first wire loads the
+# trunk ahead of the root. The buffers that then drive nothing are removed.
 proc register_median {root} {
   set latencies [lmap pin [tree_registers $root] {arrival $pin}]
   foreach inst [$::block getInsts] {
@@ -680,10 +674,7 @@ report_summary "clock tree: [dict size $late_groups] late gate groups, $dead buf
 
 # Late leaves of the ungated tree, the same way: the driver of each leaf net
 # whose registers are clocked on average more than TOP_CTS_LATE_LEAF ps
-# after the median is hooked afresh at the median less its own delay. In the
-# tenth build g_pair[1].u_quad_station's valid register hung 150 ps behind
-# a level-four node through the repair's wire buffers, was clocked 200 ps
-# after the median, and missed setup into u_slice3's quad_valid by 36.3 ps.
+# after the median is hooked afresh at the median less its own delay
 set late_leaves {}
 foreach net [clock_leaf_nets $clk_root] {
   set driver ""
