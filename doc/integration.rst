@@ -402,19 +402,21 @@ derivation. The flat timing below shows how each instance fares.
 ``make flat-timing`` times both final netlists flat with their SPEF and
 prints the worst path through each instance's inputs and outputs. The
 following table gives its figures in func, setup at SS and hold at FF, in
-ps, for the seventh build's slice and the eighth build's top, whose slice
-views carry the derates and the input edge described below
-(runs/top_build8.rst section 4.1); the seventh build's top read -10.0 to
--91.2 ps of input setup (runs/top_mend.rst section 6).
+ps, for the tenth build's slice and the twelfth build's top
+(runs/top_build12.rst section 5).
 
 ==========  ==========  ==========  ==========  ==========
 Instance    In setup    In hold     Out setup   Out hold
 ==========  ==========  ==========  ==========  ==========
-u_slice0    61.2        20.7        297.5       21.5
-u_slice1    56.9        21.3        238.2       52.4
-u_slice2    4.7         74.3        103.8       31.6
-u_slice3    4.6         82.4        24.2        28.0
+u_slice0    52.8        14.3        211.9       78.0
+u_slice1    51.1        12.7        166.3       62.7
+u_slice2    31.9        86.5        60.4        18.6
+u_slice3    38.6        95.8        17.6        26.2
 ==========  ==========  ==========  ==========  ==========
+
+The seventh build's top, before the slice views carried the derates and
+the input edge described below, read -10.0 to -91.2 ps of input setup
+(runs/top_mend.rst section 6).
 
 The seventh build's input misses had two causes, both in the slice's
 views as then written, and a third in the top's clock:

@@ -88,6 +88,10 @@ eleventh top build, route       top    detailed route    -88.9     -3,721.1   -6
 eleventh top build, ECO         top    ECO               -61.8     -1,295.3   -1.7, -20.5       --          0        --      top_build11.rst
 eleventh top build, mend        top    mend              -19.8     -85.9      8.4, -7.4         --          0        --      top_build11.rst
 eleventh top build, final       top    final             -3.1      -6.0       8.4, -5.3         --          0        75.8%   top_build11.rst
+mend, slew margin 40% (trial)   top    stopped in GR     --        --         --                --          --       --      top_build12.rst
+skew passes, eleventh mend      top    skew              +0.2      0.0        14.6, 3.1         --          0        75.8%   top_build12.rst
+twelfth top build, mend         top    mend              -19.8     -85.9      8.4, -7.4         --          0        --      top_build12.rst
+twelfth top build, final        top    final, sign-off   +0.2      0.0        14.6, 3.1         --          0        75.8%   top_build12.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

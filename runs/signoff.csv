@@ -35,7 +35,7 @@ zrop_top,exceptions,20
 zrop_top,hold_slack_ns,0.003058
 zrop_top,max_delays_ns,3.5
 zrop_top,period_ns,1
-zrop_top,power_mw,38.7637
+zrop_top,power_mw,254.132
 zrop_top,setup_slack_ns,0.000188
 zrop_top,synth_cells,22651
 zrop_top,timed_endpoints,32936

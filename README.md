@@ -12,8 +12,8 @@ the central spine, with the right slice of each pair mirrored.
 <img src="runs/zrop_top_gds.png" alt="routed zrop_top, merged GDS" height="400">
 <img src="runs/zrop_slice_gds.png" alt="routed zrop_slice, GDS" height="400">
 
-The left picture is the routed top of the eleventh build (235.008 x 794.88 um, record runs/top_build11.rst), its GDS with the slices' own GDS merged: the four slices around the spine, whose north-south wires on M7 show in violet, and the south band with the block pipeline. The right picture is the tenth build's
-slice GDS (96.768 x 345.6 um, record runs/top_build10.rst), which the eleventh top build uses. In both the
+The left picture is the routed top of the twelfth build (235.008 x 794.88 um, record runs/top_build12.rst), its GDS with the slices' own GDS merged: the four slices around the spine, whose north-south wires on M7 show in violet, and the south band with the block pipeline. The right picture is the tenth build's
+slice GDS (96.768 x 345.6 um, record runs/top_build10.rst), which the twelfth top build uses. In both the
 kit's SRAM cells are empty, as the kit's own platform leaves them, so their
 places show only the wires above them. Both are drawn with metals M1 to M7
 in colour by scripts/gds_picture.py.
@@ -23,11 +23,12 @@ in colour by scripts/gds_picture.py.
 The following table gives the specification's targets against the measured
 figures. The slice is the tenth build, made by make from synthesis
 (runs/top_build10.rst); its figures are its sign-off with --record at
-commit 2d509d5, SIGNOFF PASS. The top is the eleventh build, made by make
-from its tree stage on the tenth build's placement (runs/top_build11.rst;
-RTL of 1fa0ce9, flow of 44c2f88); its figures are its final stage and its
-sign-off with --record at commit 44c2f88, SIGNOFF OPEN (slack and
-electrical open, nothing failed). CI passed 9 of 9 at fd020ce.
+commit 4ac2206, SIGNOFF PASS. The top is the twelfth build, made by make
+from its mend stage on the eleventh build's ECO database
+(runs/top_build12.rst; RTL of 1fa0ce9, flow of cb666eb); its figures are
+its final stage and its sign-off with --record at commit 213882f,
+SIGNOFF OPEN (electrical open, nothing failed). CI passed 9 of 9 at
+fa0a83a.
 runs/signoff.csv holds sign-off's recorded figures.
 
 | Target | Specification | Measured | Run |
@@ -37,40 +38,41 @@ runs/signoff.csv holds sign-off's recorded figures.
 | Quad latency, uncontended | at most 20 cycles | 15 on the RTL; the bench with its latency check passes on the routed top netlist (gatesim 24 of 24 items, four slices as RTL) | bench; gatesim in the top's sign-off |
 | AHB-Lite crossing | an access in full or not at all under either reset | 28 runs, 38,526 cases pass, the slowest allowed hclk included | make crossing-review |
 | Slice cells | about 26,000 | 34,353 logic cells, 60,699 cells with taps, tree and repair buffers | slice final stage, tenth build |
-| Top cells | about 14,000 | 16,211 logic cells, 57,059 cells after the mend | top final stage, eleventh build |
+| Top cells | about 14,000 | 16,211 logic cells, 57,059 cells after the mend | top final stage, twelfth build |
 | Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.3% | slice sign-off |
 | Slice setup at SS | 0 ps at sign-off | +10.6 ps | slice sign-off |
 | Slice hold | 0 ps at sign-off | +3.9 ps at FF | slice sign-off |
 | Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 40.0 ps; clock-pin slew 54.2 ps at TT | slice sign-off |
 | Slice static IR drop | at most 1.0% | 0.42% (2.95 mV) | slice sign-off |
 | Slice DRC and LVS | clean | DRC 0 markers, LVS pass, with the kit's SRAM cells empty in the GDS as the kit leaves them | slice sign-off |
-| Top clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 34.7 ps at SS, 30.1 ps at TT, 33.7 ps at FF; clock-pin slew 51.1 ps at TT | top sign-off |
-| Top setup at SS | 0 ps at sign-off | -3.1 ps on 3 endpoints (core reset into u_mask_return's g_slice[2] mask gate enable; -6.0 ps in all) | top sign-off |
-| Top hold | 0 ps at sign-off | passes at SS; -0.8 ps at TT, -5.3 ps at FF on 3 scan SI pins of u_mask_return and u_registers | top sign-off |
-| Top slew | 320 ps | 4 pins over at SS, 407.0 ps worst; 1 at FF | top sign-off |
+| Top clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 34.7 ps at SS, 30.1 ps at TT, 33.8 ps at FF; clock-pin slew 51.1 ps at TT | top sign-off |
+| Top setup at SS | 0 ps at sign-off | +0.2 ps (g_pair[1].u_config_station into u_slice2 cfg_clear) | top sign-off |
+| Top hold | 0 ps at sign-off | +14.6 ps at SS, +8.2 ps at TT, +3.1 ps at FF, in func and shift | top sign-off |
+| Top slew | 320 ps | 4 pins over at SS, 407.0 ps worst (place21673/A on u_slice3 store_data[151]); 2 at TT, 1 at FF | top sign-off |
 | Top routing, DRC and LVS | clean | 0 router markers, DRC 0 markers, LVS pass | top sign-off |
-| Top static IR drop | at most 2.0%; slice and top together at most 3% | 1.26% (8.79 mV); with the slice's 0.42%, 1.68% | top sign-off |
-| Flat timing, func | 0 ps | setup -29.7 ps at SS (bin_store_ready into u_store_sequencer bin_store_data, top-internal); every slice port path passes (+26.0 ps at worst); hold -5.3 ps at FF (the top's scan SI pins); shift passes at SS, hold -0.7 ps at FF (blend_valid[0] output); the slices' SRAMs derated by 10% | make flat-timing |
+| Top static IR drop | at most 2.0%; slice and top together at most 3% | 1.23% (8.62 mV); with the slice's 0.42%, 1.65% | top sign-off |
+| Flat timing | 0 ps | passes in func and shift at SS and FF, every register of both levels clocked: func setup +4.4 ps at SS, hold +3.1 ps at FF; every slice port path passes (+12.7 ps at worst, u_slice1 input hold at FF; +17.6 ps setup, u_slice3 outputs); the slices' SRAMs derated by 10% | make flat-timing |
 | Channel between slices | at most 12 um | 8.64 um | check-channel-top |
-| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays on the eleventh build; with SDF delays at SS and at FF, 13 of 13 on the tenth build (not run on the eleventh) | scan-flush-slice, scan-flush-top, scan-flush-top-sdf |
-| SLVT share | at most 35% per level | slice 0.7%, top 2.1% | make check-slice, check-slvt-top |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at 2d509d5; top SIGNOFF OPEN (27 passed; open slack, electrical) at 44c2f88 | slice and top sign-off |
+| Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays, and 13 of 13 with SDF delays at SS and at FF, on the twelfth build | scan-flush-slice, scan-flush-top, scan-flush-top-sdf |
+| SLVT share | at most 35% per level | slice 0.7%, top 2.2% | make check-slice, check-slvt-top |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at 4ac2206; top SIGNOFF OPEN (28 passed; open electrical) at 213882f | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
 ## Status
 
 The slice is signed off on the tenth build; the top is not (SIGNOFF OPEN
-on the eleventh build, with slack and electrical open and nothing
-failed), so the design is not. Closed: the specification, interface and
-review table, the Murphi models, the RTL of both levels, the bench with
-clock-ratio runs and tests for the top's mutants and for a fabric reset
-that cuts an access, the crossing review (make crossing-review), the
-four-state reset check, the slice's clk pin at the middle of its edge, the
-top's clock trunk to a tap between the pairs, the top's power grid and
-bumps, the hand-off views and power targets, the slice's views with their
-own derates and a stated 100 ps input edge, and the slice's sign-off. The
-top's sign-off passes clocks, drc, lvs, routing, ir, equiv, rtl,
-crossings, gatesim, mutants and power.
+on the twelfth build, with only electrical open and nothing failed), so
+the design is not. Closed: the specification, interface and review table,
+the Murphi models, the RTL of both levels, the bench with clock-ratio
+runs and tests for the top's mutants and for a fabric reset that cuts an
+access, the crossing review (make crossing-review), the four-state reset
+check, the slice's clk pin at the middle of its edge, the top's clock
+trunk to a tap between the pairs, the top's power grid and bumps, the
+hand-off views and power targets, the slice's views with their own
+derates and a stated 100 ps input edge, and the slice's sign-off. The
+top's sign-off passes slack, clocks, drc, lvs, routing, ir, equiv, rtl,
+crossings, gatesim, mutants and power; flat timing passes in both modes
+at both corners.
 
 The fabric reset clears the front end's synchronizer at once, so from the
 first hclk edge after hresetn falls no request starts and ahb_hreadyout
@@ -79,17 +81,14 @@ is high, and a request's data are loaded one edge before req rises
 with an asynchronous clear and are left out of the scan chains, since no
 ASAP7 scan flop has one; this is an exception to full scan.
 
-Open, each with its figure in signoff/pending or runs/top_build11.rst:
+Open, each with its figure in signoff/pending or runs/top_build12.rst:
 
-- Top slack: setup -3.1 ps at SS on 3 endpoints, hold -5.3 ps at FF and
-  -0.8 ps at TT on 3 scan SI pins. The mend's whole route moves routed
-  timing by tens of ps, and the flavour passes after it found nothing
-  more to swap; the misses need buffers, that is new wires.
-- Top electrical: 4 pins over 320 ps at SS on nets that the mend's route
-  drew long and whose drivers have no faster flavour; repeaters by an
-  incremental route did not converge (section 3.2 of the record).
-- Flat timing: -29.7 ps at SS on bin_store_ready into bin_store_data
-  (top-internal); hold at FF as the top's; every slice port path passes.
+- Top electrical: 4 pins over 320 ps at SS (407.0 ps worst), 2 at TT
+  and 1 at FF, on nets that the mend's whole route drew long, whose
+  drivers are of the SL flavour already or a slice output.
+  The routed stages can only swap flavours. A wider slew margin before
+  the mend's route stopped its incremental global route, and repeaters by
+  an incremental detailed route diverged.
 - Slice port skew against the project's own 30 ps: +39.4 ps (sign-off's
   50 ps passes).
 - Bus plan layers (15 items), and mutant survivor 18 (and 91 and 108 of
@@ -98,6 +97,9 @@ Open, each with its figure in signoff/pending or runs/top_build11.rst:
   edges.
 - flow/top_ties.tcl gives each slice_id tie cell and its net one name; the
   final stage renames such nets.
+- The tree stage's comments were shortened after the twelfth build
+  (commit fa0a83a), which changes that stage's stamp, so make runs the top
+  again from its tree stage.
 - Release 1.0 is not made: it needs one clean rebuild in which both levels
   pass.
 
@@ -131,7 +133,7 @@ signoff/zrop_top.toml.
 | `make slice-views`      | slice to GDS with its routed LEF and Liberty views, one corner a session (build/zrop_slice/views) |
 | `make top-place`        | top from RTL to placement against the slice's clock tree views (build/zrop_top), so it needs the slice only to its clock tree |
 | `make top-final`        | top to GDS: clock tree, global and detailed route on the routed slice's views, fill, GDS with the slice GDS merged |
-| `make flat-timing`      | both final netlists with their SPEF in sta, func and shift at SS and FF (build/flat_timing) |
+| `make flat-timing`      | both final netlists with their SPEF in sta, func and shift at SS and FF, every register of both levels clocked (build/flat_timing) |
 | `make scan-flush-slice`, `make scan-flush-top`, `make scan-flush-top-sdf` | every scan chain of the final netlists flushed in simulation, without delays and with SDF at SS and FF |
 | `make signoff`          | every level to GDS, the sign-off command on each, the own checks, scan flush and flat timing |
 | `make xcheck`           | four-state simulation in Icarus: no control output unknown after reset |
@@ -151,8 +153,9 @@ its mend (`make top-mend`, flow/top_mend.tcl: slice clk pins padded to
 the tree stage's target, repairs on the extracted wires, a whole route at
 fifteen threads that also needs the machine to itself, then flavour swaps
 in a second session; about 60 minutes) unless TOP_MEND=0, and its skew
-stage (`make top-skew`: gated capture clocks and the port registers'
-spread, by flavour of up to ten clock drivers ahead of each) unless
+stage (`make top-skew`: gated capture clocks, the port registers'
+spread, then setup and hold of every endpoint under its target, each by
+the flavour of up to ten clock drivers ahead of a register) unless
 TOP_SKEW=0. The top's tree stage (flow/top_cts.tcl) takes clock gates
 whose registers the tree builder clocks over 40 ps after the median, and
 ungated leaves over 60 ps after it, off their nets and drives them afresh
