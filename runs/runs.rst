@@ -92,6 +92,7 @@ mend, slew margin 40% (trial)   top    stopped in GR     --        --         --
 skew passes, eleventh mend      top    skew              +0.2      0.0        14.6, 3.1         --          0        75.8%   top_build12.rst
 twelfth top build, mend         top    mend              -19.8     -85.9      8.4, -7.4         --          0        --      top_build12.rst
 twelfth top build, final        top    final, sign-off   +0.2      0.0        14.6, 3.1         --          0        75.8%   top_build12.rst
+slew repeaters, whole route     top    detailed route    -0.5      -0.5       14.6, 2.3         --          0        75.8%   top_build12.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

@@ -104,6 +104,24 @@ FastRouteCore::mazeRouteMSMD under GlobalRouter::endIncremental) with no
 output. The run was stopped after 61 minutes and the margin went back to
 25% (commit cb666eb). With 25% the same step took about five minutes.
 
+3.3 Repeaters with a whole route from the guides
+------------------------------------------------
+
+After the sign-off, a scratch stage on the twelfth build's 7_skew.odb (the
+mend's extraction) put a BUFx6f repeater midway on each of the 6 nets over
+305 ps at any corner (the 4 sign-off pins, net21676 at 317.6 ps and
+u_store_sequencer net35254 at 319.4 ps), legalised only the new cells,
+drew the 29 changed and neighbouring nets again by an incremental global
+route, and then removed every signal wire so that the detailed router
+drew the whole top again from otherwise unchanged guides (0 markers,
+about an hour at twelve threads). On its own extraction 2 nets remain over
+305 ps, the worst pin at 311.7 ps (none over 320 ps); setup reads -0.5 ps
+at SS and hold +2.3 ps at FF (was +0.2 and +3.1 ps). Unlike the mend's
+route, whose guides change for thousands of nets, this route moved timing
+by under a picosecond. It is not in the flow and was not signed off; a
+stage of this kind between the skew stage and a second skew pass is the
+next step for the slew limit.
+
 4 The top
 =========
 
@@ -214,10 +232,9 @@ u_slice3's clock pad slower to mend the top's u_slice3 cfg_clear input.
   flavours, and these drivers are of the SL flavour already or inside the
   slice. A wider slew margin before the route stopped the incremental
   global route (section 3.2), and repeaters by an incremental detailed
-  route diverged (runs/top_build11.rst section 3.2). A next attempt can
-  give the nets driven by slice outputs and by single-load repeaters a
-  margin of their own before the mend's route, rather than widening it for
-  every net.
+  route diverged (runs/top_build11.rst section 3.2). Repeaters followed
+  by a whole route from the unchanged guides left no pin over 320 ps and
+  moved timing by under a picosecond in a scratch run (section 3.3).
 - Bus plan: 15 layer items, the router's choice as before.
 - Slice port window against the project's own 30 ps: +39.4 ps, the tenth
   build's slice. The top's port pass could serve the slice too (flavour

@@ -88,7 +88,10 @@ Open, each with its figure in signoff/pending or runs/top_build12.rst:
   drivers are of the SL flavour already or a slice output.
   The routed stages can only swap flavours. A wider slew margin before
   the mend's route stopped its incremental global route, and repeaters by
-  an incremental detailed route diverged.
+  an incremental detailed route diverged. A scratch run with repeaters and
+  a whole route from the unchanged guides left no pin over 320 ps and
+  moved timing by under a picosecond (runs/top_build12.rst section 3.3);
+  it is not yet a stage of the flow.
 - Slice port skew against the project's own 30 ps: +39.4 ps (sign-off's
   50 ps passes).
 - Bus plan layers (15 items), and mutant survivor 18 (and 91 and 108 of
