@@ -143,7 +143,7 @@ check-scan-func: $(SCAN_FUNC_SLICE_DB) $(SCAN_FUNC_TOP_DB)
 # ----------------------------------------------------------------------------
 # Every step runs even after a failure, so that one run shows every miss.
 SIGNOFF_OUT   ?= build/signoff
-SIGNOFF_STEPS := signoff-slice check-slice scan-flush-slice \
+SIGNOFF_STEPS := check-ports signoff-slice check-slice scan-flush-slice \
   signoff-top check-floorplan-top check-channel-top check-busplan-top check-slvt-top scan-flush-top \
   scan-flush-top-sdf flat-timing check-scan-func
 

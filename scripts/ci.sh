@@ -32,6 +32,7 @@ step() {
 # ----------------------------------------------------------------------------
 function_checks() {
   step xcheck          make xcheck
+  step ports           make check-ports
   step crossing_review make crossing-review
   step slice_function  signoff run signoff/zrop_slice.toml --only lock,design,bench,mutants,coverage \
                          --out build/signoff/ci_slice_function
@@ -61,7 +62,7 @@ wait "$function_pid"
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-steps=(xcheck crossing_review slice_function top_function slice_global_place slice_early slice_views top_synth top_early)
+steps=(xcheck ports crossing_review slice_function top_function slice_global_place slice_early slice_views top_synth top_early)
 passed=0
 failed=()
 for name in "${steps[@]}"; do

@@ -1927,6 +1927,18 @@ package zrop_tests;
     // ========================================================================
     // Run: plane (window and writes to the entry in use)
     // ========================================================================
+    // A write under the one-primitive stream of run_plane: the stream must
+    // still be running when the write ends, and rast_ready must have been 0
+    // for the expected number of cycles while the write was in the crossing
+    task automatic check_held_write(int entry, int word, int stalls, int expected);
+      if (io.stream.entries.size() == 0)
+        io.model.fail($sformatf("plane write to entry %0d word %0d ended after the stream",
+                                entry, word));
+      if (stalls != expected)
+        io.model.fail($sformatf("plane write to entry %0d word %0d: %0d stall cycles, expected %0d",
+                                entry, word, stalls, expected));
+    endtask
+
     task automatic run_plane();
       logic [31:0] data;
       logic [31:0] pass_values [6];
@@ -1954,7 +1966,12 @@ package zrop_tests;
       reg_write(ADDR_COMPARE, CMP_LESS);
       clear_bin(32'h0080_0000);
 
-      for (int i = 0; i < 520; i++)
+      // The stream outlasts the writes, so that every block reads entry 9 at
+      // the edge after its acceptance and each write to entry 9 meets a read
+      // in every cycle: it is held, rast_ready is 0 for exactly one cycle and
+      // the write takes that cycle (5.3). Entry 10 is read by no block, and a
+      // write to it holds nothing.
+      for (int i = 0; i < 1600; i++)
         io.stream.push_raster(i, 9, '1, 1'b1);
       core_cycles(20);
       io.measure_valid    = 0;
@@ -1965,17 +1982,15 @@ package zrop_tests;
       for (int w = 0; w < 6; w++) begin
         stalls_before = io.measure_stalls;
         reg_write(12'h800 + 12'(32 * 9 + 4 * w), fail_values[w]);
-        if (io.measure_stalls - stalls_before > 1)
-          io.model.fail($sformatf("plane write to the entry in use stalled %0d cycles",
-                                  io.measure_stalls - stalls_before));
+        check_held_write(9, w, io.measure_stalls - stalls_before, 1);
         core_cycles(8);
         stalls_before = io.measure_stalls;
         reg_write(12'h800 + 12'(32 * 9 + 4 * w), pass_values[w]);
-        if (io.measure_stalls - stalls_before > 1)
-          io.model.fail($sformatf("plane write to the entry in use stalled %0d cycles",
-                                  io.measure_stalls - stalls_before));
+        check_held_write(9, w, io.measure_stalls - stalls_before, 1);
         core_cycles(8);
+        stalls_before = io.measure_stalls;
         reg_write(12'h800 + 12'(32 * 10 + 4 * w), io.rng.next32() & 32'h0000_FFFF);
+        check_held_write(10, w, io.measure_stalls - stalls_before, 0);
       end
       io.measure_to = io.core_edge + 1;
       drain();

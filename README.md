@@ -130,7 +130,7 @@ signoff/zrop_top.toml.
 
 | Command                 | What it does                                                  |
 |-------------------------|---------------------------------------------------------------|
-| `make ci`               | the test command: function checks with mutants and coverage at both levels, the four-state reset check, the crossing review, the slice through global placement with its floorplan checks, the top's synthesis and the early sign-off of both levels (about 20 minutes) |
+| `make ci`               | the test command: function checks with mutants and coverage at both levels, the port lists of both levels against the interface, the four-state reset check, the crossing review, the slice through global placement with its floorplan checks, the top's synthesis and the early sign-off of both levels (about 20 minutes) |
 | `make slice-place`      | slice from RTL to detailed placement (build/zrop_slice)      |
 | `make slice-abstract-placed` | LEF and Liberty of the placed slice, one corner a session (build/zrop_slice/abstract) |
 | `make slice-views`      | slice to GDS with its routed LEF and Liberty views, one corner a session (build/zrop_slice/views) |
@@ -140,6 +140,7 @@ signoff/zrop_top.toml.
 | `make scan-flush-slice`, `make scan-flush-top`, `make scan-flush-top-sdf` | every scan chain of the final netlists flushed in simulation, without delays and with SDF at SS and FF |
 | `make signoff`          | every level to GDS, the sign-off command on each, the own checks, scan flush and flat timing |
 | `make xcheck`           | four-state simulation in Icarus: no control output unknown after reset |
+| `make check-ports`      | each port's name, direction and width at zrop_top, and at zrop_slice with LANES = 16 and 8, against the port tables of doc/interface.rst (Yosys, seconds) |
 | `make crossing-review`  | resets of one domain swept across every phase of an AHB-Lite access at four clock ratios, the slowest allowed hclk included (Icarus, about a minute) |
 | `make model`            | Murphi models (needs the Debian package rumur; not in CI)    |
 
@@ -168,6 +169,6 @@ at a sharp one, both with the slice's derates, and hold every input to
 100 ps (SLICE_VIEW_INPUT_SLEW). `make handoff` collects the hand-off
 views into build/handoff (doc/integration.rst), and `make power-activity`
 gives power with the workload's activity. `make signoff` rebuilds both
-levels and runs the sign-off command on each, the own checks (floorplan,
+levels and runs the sign-off command on each, the own checks (port lists, floorplan,
 SLVT share of both levels, port clocks, channel, bus plan), the scan flush
 of both levels and flat timing; each step runs even after a failure.
