@@ -1078,7 +1078,10 @@ The testbench fails any run in which a quad that its slice did not hold takes
 more than 20 cycles to the edge that launches its mask from the north output
 register. The faults found in the
 review of this plan, and the run that covers each, are listed in
-*backnang-zrop design review*.
+*backnang-zrop design review*. A short script (make check-ports) holds
+each port's name, direction and width at zrop_top, and at zrop_slice with
+LANES = 16 and with LANES = 8, to the port tables of *backnang-zrop
+interface*.
 
 15 RTL freeze
 =============

@@ -65,7 +65,9 @@ on the twelfth build, with only electrical open and nothing failed), so
 the design is not. Closed: the specification, interface and review table,
 the Murphi models, the RTL of both levels, the bench with clock-ratio
 runs and tests for the top's mutants and for a fabric reset that cuts an
-access, the crossing review (make crossing-review), the four-state reset
+access and a plane write held by the setup reads of a one-primitive
+stream, the port lists of both levels against the interface (make
+check-ports), the crossing review (make crossing-review), the four-state reset
 check, the slice's clk pin at the middle of its edge, the top's clock
 trunk to a tap between the pairs, the top's power grid and bumps, the
 hand-off views and power targets, the slice's views with their own
@@ -98,6 +100,10 @@ Open, each with its figure in signoff/pending or runs/top_build12.rst:
   the seed-1 draw), argued in runs/verification.rst section 8, not proved.
   The bench's interconnect model samples hresetn only at falling hclk
   edges.
+- No bench runs the slice at LANES = 8 (the benches run it inside the
+  top, which never overrides LANES); make check-ports elaborates it, and
+  a fault in its LANES = 8 logic alone would pass every bench
+  (runs/verification.rst section 10).
 - flow/top_ties.tcl gives each slice_id tie cell and its net one name; the
   final stage renames such nets.
 - The tree stage's comments were shortened after the twelfth build
