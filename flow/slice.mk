@@ -113,6 +113,12 @@ SLICE_FINAL_SOURCE := $(if $(filter 1,$(SLICE_ECO)),7_mend,7_route)
 # setup slack is at least MEND_SETUP_SLACK ps
 SLICE_MEND_HOLD_TARGET := 3
 SLICE_MEND_SETUP_SLACK := 30
+# Then port registers over SLICE_MEND_PORT_WINDOW ps from the mean register
+# latency at SS get faster or slower clock drivers. The window sits 5 ps
+# inside the project's 30 ps, since the final extraction differs a little.
+SLICE_MEND_PORT_WINDOW := 25
+SLICE_MEND_PORT_SETUP  := 5
+SLICE_MEND_CLOCK_SLEW  := 55
 
 # Fill and final files
 # Each flavour's implant needs its own filler
@@ -246,6 +252,8 @@ slice-mend: slice-eco
 	    INPUT_SPEF=$(SLICE_BUILD)/7_eco.spef OUTPUT_DB=$(SLICE_BUILD)/7_mend.odb \
 	    TIMING_CORNERS="$(SLICE_REPAIR_CORNERS)" \
 	    MEND_HOLD_TARGET=$(SLICE_MEND_HOLD_TARGET) MEND_SETUP_SLACK=$(SLICE_MEND_SETUP_SLACK) \
+	    MEND_PORT_WINDOW=$(SLICE_MEND_PORT_WINDOW) MEND_PORT_SETUP=$(SLICE_MEND_PORT_SETUP) \
+	    MEND_CLOCK_SLEW=$(SLICE_MEND_CLOCK_SLEW) \
 	    $(OPENROAD_RUN) flow/slice_mend.tcl
 
 # The kit SRAM cells stay empty in the GDS, as the kit leaves them (flow/gds.py)

@@ -1,6 +1,5 @@
 # ============================================================================
-# slice_mend.tcl : zrop_slice hold mend by threshold voltage on the routed
-# database, without new routing
+# slice_mend.tcl : zrop_slice hold and port clock mend by flavour
 # ============================================================================
 # The ECO stage repairs hold on global-route parasitics with a margin and
 # then routes the whole design again, so a few endpoints can come out a
@@ -133,6 +132,160 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 report_summary "mend: $swaps cells swapped to a slower flavour, $undone swaps undone"
+
+# ----------------------------------------------------------------------------
+# Port registers' clock spread
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean register latency at SS, and the tree
+# leaves a few port registers further from it than the budgets allow for
+# (u_fifo write_select[8] +39.4 ps in the tenth build). For each port
+# register over MEND_PORT_WINDOW ps from the mean, the clock buffers and
+# gates ahead of it, nearest first, take the next faster flavour where it is
+# late and the next slower where it is early. A swap stays only where the
+# register comes closer to the mean, neither the registers of that driver
+# nor all port registers get a worse worst, setup stays at MEND_PORT_SETUP ps
+# (or where it was), hold at MEND_HOLD_TARGET ps (or where it was), and the
+# clock pins' slew within MEND_CLOCK_SLEW ps.
+proc faster_master {master_name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master_name]} {
+      set name [string range $master_name 0 end-[string length $from]]$to
+      set master [[ord::get_db] findMaster $name]
+      return [expr {$master eq "NULL" ? "" : $master}]
+    }
+  }
+  return ""
+}
+
+set clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}}]
+set port_pins [dict create]
+foreach cell [concat \
+    [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+  if {[string match SDF* [get_property $cell ref_name]]} {
+    dict set port_pins [get_full_name $cell]/CLK 1
+  }
+}
+set port_pins [dict keys $port_pins]
+
+# Latencies are the late arrivals, at SS as the slowest corner loaded
+proc clock_mean {} {
+  set total 0.0
+  foreach pin $::clock_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $::clock_pins]}]
+}
+
+proc port_deviations {} {
+  set mean [clock_mean]
+  set deviations [dict create]
+  foreach name $::port_pins {
+    dict set deviations $name [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+  }
+  return $deviations
+}
+
+proc worst_of {deviations {names {}}} {
+  set worst 0.0
+  dict for {name deviation} $deviations {
+    if {[llength $names] && $name ni $names} continue
+    set worst [expr {max($worst, abs($deviation))}]
+  }
+  return $worst
+}
+
+# Clock buffers and gates ahead of a register, nearest first
+proc clock_drivers {pin_name} {
+  set drivers {}
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  set iterm [$inst findITerm CLK]
+  while {[llength $drivers] < 10 && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} break
+    set driver [$net getFirstDriverTerm]
+    if {$driver eq "NULL"} break
+    set driver [$driver getInst]
+    set master_name [[$driver getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master_name]} break
+    lappend drivers $driver
+    set iterm [$driver findITerm [expr {[string match ICG* $master_name] ? "CLK" : "A"}]]
+  }
+  return $drivers
+}
+
+# Register clock pins that a driver reaches directly, in the timer's names
+proc driver_loads {driver} {
+  set output [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]]
+  set pins {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lappend pins [string map {\\ ""} [[$iterm getInst] getName]]/CLK
+  }
+  return $pins
+}
+
+proc worst_hold {} {
+  set worst 1e9
+  foreach timing_corner $::env(TIMING_CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack -corner $timing_corner -min])}]
+  }
+  return $worst
+}
+
+set window $::env(MEND_PORT_WINDOW)
+set deviations [port_deviations]
+set worst_start [worst_of $deviations]
+set trimmed 0
+set tried [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  foreach name $port_pins {
+    set deviation [dict get $deviations $name]
+    if {abs($deviation) <= $window} continue
+    foreach driver [clock_drivers $name] {
+      set master [$driver getMaster]
+      set key "[$driver getName] [$master getName] [expr {$deviation > 0}]"
+      if {[dict exists $tried $key]} continue
+      dict set tried $key 1
+      set other [expr {$deviation > 0 ? [faster_master [$master getName]] : [slower_master [$master getName]]}]
+      if {$other eq ""} continue
+      set own [concat [list $name] [lmap pin [driver_loads $driver] {expr {[dict exists $deviations $pin] ? $pin : [continue]}}]]
+      set setup_before [sta::worst_slack -max]
+      set hold_before [worst_hold]
+      set worst_before [worst_of $deviations]
+      set own_before [worst_of $deviations $own]
+      $driver swapMaster $other
+      set after [port_deviations]
+      set slew 0.0
+      foreach pin [concat [list $name] [driver_loads $driver]] {
+        set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+      }
+      set setup_after [sta::worst_slack -max]
+      set hold_after [worst_hold]
+      if {abs([dict get $after $name]) < abs($deviation) && [worst_of $after $own] <= $own_before
+          && [worst_of $after] <= $worst_before
+          && $setup_after >= min($setup_before, $::env(MEND_PORT_SETUP))
+          && $hold_after >= min($hold_before, $hold_target) && $slew <= $::env(MEND_CLOCK_SLEW)} {
+        report_summary [format "mend ports: %s %s to %s for %s (%+.1f to %+.1f ps), setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+          [$driver getName] [$master getName] [$other getName] $name $deviation [dict get $after $name] \
+          $setup_before $setup_after $hold_before $hold_after]
+        set deviations $after
+        set deviation [dict get $after $name]
+        incr trimmed
+        incr changed
+        if {abs($deviation) <= $window} break
+      } else {
+        $driver swapMaster $master
+      }
+    }
+  }
+  if {$changed == 0} break
+}
+set deviations [port_deviations]
+report_summary [format "mend ports: %d port registers, %d clock drivers swapped, worst %.1f to %.1f ps from the mean at SS" \
+  [llength $port_pins] $trimmed $worst_start [worst_of $deviations]]
 
 hold_summary "mend"
 set_case_analysis 0 [get_ports scan_en]

@@ -135,6 +135,12 @@ TOP_SETUP_MARGIN   := 10
 TOP_HOLD_MARGIN    := 15
 
 # Routing: M2 to M7 for wires, M1 for pin access only, M8 and M9 for power
+# After each global route the spine bus runs on M3 and M5 over
+# TOP_BUS_LOCAL_RUN um move to M7 in the guides, up to TOP_BUS_GUIDE_SHIFT
+# gcells beside their column (flow/bus_guides.tcl)
+TOP_BUS_LOCAL_RUN   := 20
+TOP_BUS_GUIDE_SHIFT := 8
+TOP_BUS_ENV := BUS_LOCAL_RUN=$(TOP_BUS_LOCAL_RUN) BUS_GUIDE_SHIFT=$(TOP_BUS_GUIDE_SHIFT)
 TOP_ROUTE_LAYERS      := M2-M7
 TOP_CLOCK_LAYERS      := M5-M7
 TOP_ROUTE_ADJUSTMENTS := M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.2
@@ -180,7 +186,7 @@ TOP_PLACE_COMMON := flow/setup.tcl flow/stage.sh $(TOP_PLACE_LEF) $(TOP_PLACE_LI
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: top-place-views top-slice-views top-synth top-floorplan top-pdn top-global-place top-place \
-  top-cts top-global-route top-route top-eco top-mend top-skew top-final top-slice-gds top-bumps
+  top-cts top-global-route top-route top-eco top-mend top-skew top-slew top-reskew top-final top-slice-gds top-bumps
 
 top-place-views: $(TOP_PLACE_LEF) $(TOP_PLACE_LIB)
 
@@ -262,10 +268,10 @@ top-cts: top-place top-slice-views
 
 top-global-route: top-cts
 	@$(STAGE) 6_1_global_route $(TOP_BUILD) $(TOP_BUILD)/6_1_global_route.odb \
-	  flow/top_global_route.tcl flow/top_global_repair.tcl flow/top_common.tcl flow/port_clock.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) \
-	  $(TOP_SDC_FUNC) $(TOP_BUILD)/5_cts.odb -- \
+	  flow/top_global_route.tcl flow/top_global_repair.tcl flow/top_common.tcl flow/port_clock.tcl flow/bus_guides.tcl \
+	  $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) $(TOP_SDC_FUNC) $(TOP_BUILD)/5_cts.odb -- \
 	  bash -c 'for script in top_global_route top_global_repair; do \
-	    env $(TOP_ENV) $(TOP_CORNER_ENV) STAGE=6_1_global_route \
+	    env $(TOP_ENV) $(TOP_CORNER_ENV) $(TOP_BUS_ENV) STAGE=6_1_global_route \
 	    TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) TOP_ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" \
 	    TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) TOP_PORT_CLOCK_BUFFER=$(TOP_PORT_CLOCK_BUFFER) \
 	    $(TOP_OPENROAD_RUN) flow/$$script.tcl || exit 1; done'
@@ -290,9 +296,9 @@ TOP_ECO_WHOLE_ROUTE        := 1
 
 top-eco: top-route
 	@$(STAGE) 6_eco $(TOP_BUILD) $(TOP_BUILD)/6_eco.odb \
-	  flow/top_eco.tcl flow/top_common.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) \
+	  flow/top_eco.tcl flow/top_common.tcl flow/bus_guides.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) \
 	  $(TOP_SDC_FUNC) $(TOP_BUILD)/6_route.odb -- \
-	  env $(TOP_ENV) $(TOP_CORNER_ENV) STAGE=6_eco \
+	  env $(TOP_ENV) $(TOP_CORNER_ENV) $(TOP_BUS_ENV) STAGE=6_eco \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    ECO_NEIGHBOUR_DISTANCE=$(TOP_ECO_NEIGHBOUR_DISTANCE) ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
 	    ECO_MAX_UTILIZATION=$(TOP_ECO_MAX_UTILIZATION) ECO_WHOLE_ROUTE=$(TOP_ECO_WHOLE_ROUTE) THREADS=$(TOP_ROUTE_THREADS) \
@@ -348,11 +354,11 @@ TOP_MEND_CORNER_ENV := TIMING_CORNERS="SS TT FF" \
 
 top-mend: top-eco
 	@$(STAGE) 7_mend $(TOP_BUILD) $(TOP_BUILD)/7_mend.odb \
-	  flow/top_mend.tcl flow/top_common.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_LIB_TYPICAL) \
+	  flow/top_mend.tcl flow/top_common.tcl flow/bus_guides.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_LIB_TYPICAL) \
 	  $(TOP_SDC_FUNC) $(TOP_BUILD)/6_eco.odb -- \
 	  bash -c 'for part in 0 1; do \
 	    if [ $$part = 0 ] && [ "$${MEND_FROM_ROUTED:-0}" = 1 ]; then continue; fi; \
-	  env $(TOP_ENV) $(TOP_MEND_CORNER_ENV) STAGE=7_mend MEND_FROM_ROUTED=$$part \
+	  env $(TOP_ENV) $(TOP_MEND_CORNER_ENV) $(TOP_BUS_ENV) STAGE=7_mend MEND_FROM_ROUTED=$$part \
 	    INPUT_DB=$(TOP_BUILD)/6_eco.odb INPUT_SPEF=$(TOP_BUILD)/6_eco.spef \
 	    OUTPUT_DB=$(TOP_BUILD)/7_mend.odb OUTPUT_SPEF=$(TOP_BUILD)/7_mend.spef \
 	    MEND_SETUP_MARGIN=$(TOP_MEND_SETUP_MARGIN) MEND_HOLD_TARGET=$(TOP_MEND_HOLD_TARGET) \
@@ -385,13 +391,45 @@ top-skew: top-mend
 	    SKEW_CLOCK_SLEW=$(TOP_SKEW_CLOCK_SLEW) SKEW_PORT_SPREAD=$(TOP_SKEW_PORT_SPREAD) \
 	    $(TOP_OPENROAD_RUN) flow/top_skew.tcl
 
+# Repeaters on the nets that the mend's route leaves over TOP_SLEW_CHECK ps
+# at any corner, and a whole detailed route from the guides
+# (flow/top_slew.tcl), then the skew stage's passes again on its extraction
+# (7_reskew.odb, which top-final takes when TOP_SLEW = 1)
+TOP_SLEW        ?= 1
+TOP_SLEW_CHECK  := $(TOP_MEND_SLEW_CHECK)
+TOP_SLEW_BUFFER := BUFx6f_ASAP7_75t_L
+
+top-slew: top-skew
+	@$(STAGE) 7_slew $(TOP_BUILD) $(TOP_BUILD)/7_slew.odb \
+	  flow/top_slew.tcl flow/top_common.tcl flow/bus_guides.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_LIB_TYPICAL) \
+	  $(TOP_SDC_FUNC) $(TOP_BUILD)/7_skew.odb $(TOP_BUILD)/7_mend.spef -- \
+	  env $(TOP_ENV) $(TOP_MEND_CORNER_ENV) $(TOP_BUS_ENV) STAGE=7_slew \
+	    INPUT_DB=$(TOP_BUILD)/7_skew.odb INPUT_SPEF=$(TOP_BUILD)/7_mend.spef \
+	    OUTPUT_DB=$(TOP_BUILD)/7_slew.odb OUTPUT_SPEF=$(TOP_BUILD)/7_slew.spef \
+	    SLEW_CHECK=$(TOP_SLEW_CHECK) SLEW_BUFFER=$(TOP_SLEW_BUFFER) \
+	    SLEW_NEIGHBOUR_DISTANCE=$(TOP_MEND_NEIGHBOUR_DISTANCE) \
+	    TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) THREADS=$(TOP_ROUTE_THREADS) \
+	    $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/top_slew.tcl
+
+top-reskew: top-slew
+	@$(STAGE) 7_reskew $(TOP_BUILD) $(TOP_BUILD)/7_reskew.odb \
+	  flow/top_skew.tcl $(TOP_COMMON) $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_LIB_TYPICAL) \
+	  $(TOP_SDC_FUNC) $(TOP_BUILD)/7_slew.odb $(TOP_BUILD)/7_slew.spef -- \
+	  env $(TOP_ENV) $(TOP_MEND_CORNER_ENV) STAGE=7_reskew \
+	    INPUT_DB=$(TOP_BUILD)/7_slew.odb INPUT_SPEF=$(TOP_BUILD)/7_slew.spef OUTPUT_DB=$(TOP_BUILD)/7_reskew.odb \
+	    SKEW_SETUP_MARGIN=$(TOP_SKEW_SETUP_MARGIN) SKEW_HOLD_TARGET=$(TOP_SKEW_HOLD_TARGET) \
+	    SKEW_CLOCK_SLEW=$(TOP_SKEW_CLOCK_SLEW) SKEW_PORT_SPREAD=$(TOP_SKEW_PORT_SPREAD) \
+	    $(TOP_OPENROAD_RUN) flow/top_skew.tcl
+
 # The plane buffer SRAM cells stay empty in the GDS, as the kit leaves them (flow/top_gds.py)
 # The ECO redraws the nets of the changed cells' neighbours and retries once
 # on a pin without access point (the slice's stopped on one,
 # runs/closure_build.rst). TOP_ECO=0 takes it out of the chain.
 TOP_ECO          ?= 1
-TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_MEND)),$(if $(filter 1,$(TOP_SKEW)),7_skew,7_mend),$(if $(filter 1,$(TOP_ECO)),6_eco,6_route))
-TOP_FINAL_STAGE  := $(if $(filter 1,$(TOP_MEND)),$(if $(filter 1,$(TOP_SKEW)),top-skew,top-mend),$(if $(filter 1,$(TOP_ECO)),top-eco,top-route))
+TOP_SKEWED_SOURCE := $(if $(filter 1,$(TOP_SLEW)),7_reskew,7_skew)
+TOP_SKEWED_STAGE  := $(if $(filter 1,$(TOP_SLEW)),top-reskew,top-skew)
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_MEND)),$(if $(filter 1,$(TOP_SKEW)),$(TOP_SKEWED_SOURCE),7_mend),$(if $(filter 1,$(TOP_ECO)),6_eco,6_route))
+TOP_FINAL_STAGE  := $(if $(filter 1,$(TOP_MEND)),$(if $(filter 1,$(TOP_SKEW)),$(TOP_SKEWED_STAGE),top-mend),$(if $(filter 1,$(TOP_ECO)),top-eco,top-route))
 
 top-final: $(TOP_FINAL_STAGE) top-slice-gds
 	@$(STAGE) 7_final $(TOP_BUILD) $(TOP_BUILD)/6_final.gds \

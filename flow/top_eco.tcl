@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/top_common.tcl
+source $::env(FLOW_DIR)/bus_guides.tcl
 
 read_db $build/6_route.odb
 set_kit_rc
@@ -218,6 +219,7 @@ dict for {name net} $touched_nets {
   }
 }
 global_route -end_incremental
+bus_guides_to_plan "eco bus guides" $::env(BUS_LOCAL_RUN)
 report_summary "eco: $removed wires removed"
 check_placement -verbose
 

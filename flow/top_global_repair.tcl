@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/top_common.tcl
+source $::env(FLOW_DIR)/bus_guides.tcl
 
 read_db $build/6_0_port_clock.odb
 set ::clock_tree_built 1
@@ -74,4 +75,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # The kit's technology LEF has no antenna rules
 report_summary "global route: [check_antennas] antenna nets"
+
+# The timing above is of the router's own layers; the spine bus runs move
+# to M7 in the guides last (flow/bus_guides.tcl)
+bus_guides_to_plan "global route bus guides" $::env(BUS_LOCAL_RUN)
 write_db $build/6_1_global_route.odb

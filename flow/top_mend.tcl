@@ -51,6 +51,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/top_common.tcl
+source $::env(FLOW_DIR)/bus_guides.tcl
 
 # MEND_FROM_ROUTED=1 starts from the routed database and the extraction that
 # the first session of this stage wrote, for the edits on the extraction
@@ -722,6 +723,7 @@ dict for {name net} $touched_nets {
   }
 }
 global_route -end_incremental
+bus_guides_to_plan "mend bus guides" $::env(BUS_LOCAL_RUN)
 report_summary "mend: $removed wires removed"
 check_placement -verbose
 global_connect

@@ -467,5 +467,5 @@ hold_summary "skew"
 set_case_analysis 0 [get_ports scan_en]
 corner_timing_summary "skew"
 write_db $::env(OUTPUT_DB)
-report_checks -path_delay max -group_path_count 20 -format end > $::env(BUILD_DIR)/reports/7_skew_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format end >> $::env(BUILD_DIR)/reports/7_skew_paths.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $::env(BUILD_DIR)/reports/$::env(STAGE)_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format end >> $::env(BUILD_DIR)/reports/$::env(STAGE)_paths.rpt
