@@ -92,10 +92,12 @@ notes*, section 4).
 =================
 
 Every bus bit makes two hops, one into its station and one out of it. The
-following table gives the layer of each part of a hop. The spine keeps a
-tenth of its M3 and M5 tracks between the stations, so the router takes the
-north-south runs to M7. A north-south run of up to 20 um beside a station or
-a pin may use any layer.
+following table gives the layer of each part of a hop. A north-south run of
+up to 20 um beside a station or a pin may use any layer. The global router
+leaves most long runs on M3 and M5, so after each global route the flow
+moves them to M7 in the route guides, narrow buses first, wherever M7 has a
+track left in the router's usage within eight gcells of the run
+(flow/bus_guides.tcl). Runs for which M7 has no track left stay on M3 or M5.
 
 =============================  ===========  ====================================
 Part of a hop                  Direction    Layer

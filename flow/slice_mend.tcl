@@ -142,9 +142,9 @@ report_summary "mend: $swaps cells swapped to a slower flavour, $undone swaps un
 # register over MEND_PORT_WINDOW ps from the mean, the clock buffers and
 # gates ahead of it, nearest first, take the next faster flavour where it is
 # late and the next slower where it is early. A swap stays only where the
-# register comes closer to the mean, neither the registers of that driver
-# nor all port registers get a worse worst, setup stays at MEND_PORT_SETUP ps
-# (or where it was), hold at MEND_HOLD_TARGET ps (or where it was), and the
+# register comes closer to the mean, no port register goes further out than
+# it was and the window, functional setup stays at MEND_PORT_SETUP ps (or
+# where it was), hold at MEND_HOLD_TARGET ps (or where it was), and the
 # clock pins' slew within MEND_CLOCK_SLEW ps.
 proc faster_master {master_name} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
@@ -187,13 +187,24 @@ proc port_deviations {} {
   return $deviations
 }
 
-proc worst_of {deviations {names {}}} {
+proc worst_of {deviations} {
   set worst 0.0
   dict for {name deviation} $deviations {
-    if {[llength $names] && $name ni $names} continue
     set worst [expr {max($worst, abs($deviation))}]
   }
   return $worst
+}
+
+# No port register further out than before and than the window. Every
+# swap moves the mean a little, so that each other register outside the
+# window may move out by up to 0.5 ps.
+proc no_new_misses {before after window} {
+  dict for {name deviation} $after {
+    if {abs($deviation) > max(abs([dict get $before $name]) + 0.5, $window)} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Clock buffers and gates ahead of a register, nearest first
@@ -204,7 +215,7 @@ proc clock_drivers {pin_name} {
   while {[llength $drivers] < 10 && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
     set net [$iterm getNet]
     if {[llength [$net getBTerms]]} break
-    set driver [$net getFirstDriverTerm]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set driver [$driver getInst]
     set master_name [[$driver getMaster] getName]
@@ -226,6 +237,15 @@ proc driver_loads {driver} {
   return $pins
 }
 
+# Setup in the functional mode, hold with scan_en free as in the rest of
+# this stage
+proc func_setup {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set slack [sta::worst_slack -max]
+  unset_case_analysis [get_ports scan_en]
+  return $slack
+}
+
 proc worst_hold {} {
   set worst 1e9
   foreach timing_corner $::env(TIMING_CORNERS) {
@@ -235,13 +255,17 @@ proc worst_hold {} {
 }
 
 set window $::env(MEND_PORT_WINDOW)
+set setup_now [func_setup]
 set deviations [port_deviations]
 set worst_start [worst_of $deviations]
 set trimmed 0
 set tried [dict create]
 for {set round 0} {$round < 8} {incr round} {
   set changed 0
-  foreach name $port_pins {
+  # Worst first
+  set order [lsort -real -decreasing -index 1 [lmap name $port_pins {list $name [expr {abs([dict get $deviations $name])}]}]]
+  foreach entry $order {
+    set name [lindex $entry 0]
     set deviation [dict get $deviations $name]
     if {abs($deviation) <= $window} continue
     foreach driver [clock_drivers $name] {
@@ -251,21 +275,17 @@ for {set round 0} {$round < 8} {incr round} {
       dict set tried $key 1
       set other [expr {$deviation > 0 ? [faster_master [$master getName]] : [slower_master [$master getName]]}]
       if {$other eq ""} continue
-      set own [concat [list $name] [lmap pin [driver_loads $driver] {expr {[dict exists $deviations $pin] ? $pin : [continue]}}]]
-      set setup_before [sta::worst_slack -max]
+      set setup_before $setup_now
       set hold_before [worst_hold]
-      set worst_before [worst_of $deviations]
-      set own_before [worst_of $deviations $own]
       $driver swapMaster $other
       set after [port_deviations]
       set slew 0.0
       foreach pin [concat [list $name] [driver_loads $driver]] {
         set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
       }
-      set setup_after [sta::worst_slack -max]
       set hold_after [worst_hold]
-      if {abs([dict get $after $name]) < abs($deviation) && [worst_of $after $own] <= $own_before
-          && [worst_of $after] <= $worst_before
+      set setup_after [func_setup]
+      if {abs([dict get $after $name]) < abs($deviation) && [no_new_misses $deviations $after $window]
           && $setup_after >= min($setup_before, $::env(MEND_PORT_SETUP))
           && $hold_after >= min($hold_before, $hold_target) && $slew <= $::env(MEND_CLOCK_SLEW)} {
         report_summary [format "mend ports: %s %s to %s for %s (%+.1f to %+.1f ps), setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
@@ -273,6 +293,7 @@ for {set round 0} {$round < 8} {incr round} {
           $setup_before $setup_after $hold_before $hold_after]
         set deviations $after
         set deviation [dict get $after $name]
+        set setup_now $setup_after
         incr trimmed
         incr changed
         if {abs($deviation) <= $window} break

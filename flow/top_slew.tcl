@@ -67,7 +67,7 @@ set new_cells {}
 set repeaters 0
 dict for {net_name slew} $slow_nets {
   set net [sta::sta_to_db_net [get_nets $net_name]]
-  set driver [$net getFirstDriverTerm]
+  set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]]} {
     report_summary "slew: $net_name ($slew ps) has no cell driver or a port, left"
     continue

@@ -166,7 +166,16 @@ in a second session; about 60 minutes) unless TOP_MEND=0, and its skew
 stage (`make top-skew`: gated capture clocks, the port registers'
 spread, then setup and hold of every endpoint under its target, each by
 the flavour of up to ten clock drivers ahead of a register) unless
-TOP_SKEW=0. The top's tree stage (flow/top_cts.tcl) takes clock gates
+TOP_SKEW=0, and then its slew stage (`make top-slew`, flow/top_slew.tcl:
+a repeater midway on each net over 305 ps at any corner, an incremental
+global route of the changed nets and a whole detailed route from the
+guides, which also needs the machine to itself) and the skew stage's
+passes again (`make top-reskew`) unless TOP_SLEW=0. After each global
+route of the top, the spine bus runs on M3 and M5 move to M7 in the guides
+wherever M7 has a track left (flow/bus_guides.tcl). The slice's mend
+(flow/slice_mend.tcl) swaps flavours for hold, and then on the clock
+drivers of port registers more than 25 ps from the mean register latency
+at SS. The top's tree stage (flow/top_cts.tcl) takes clock gates
 whose registers the tree builder clocks over 40 ps after the median, and
 ungated leaves over 60 ps after it, off their nets and drives them afresh
 from the tree at the median less their own delay. The slice's views
