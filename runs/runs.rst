@@ -93,6 +93,11 @@ skew passes, eleventh mend      top    skew              +0.2      0.0        14
 twelfth top build, mend         top    mend              -19.8     -85.9      8.4, -7.4         --          0        --      top_build12.rst
 twelfth top build, final        top    final, sign-off   +0.2      0.0        14.6, 3.1         --          0        75.8%   top_build12.rst
 slew repeaters, whole route     top    detailed route    -0.5      -0.5       14.6, 2.3         --          0        75.8%   top_build12.rst
+bus guides on M7 (trial)        top    global route      --        --         --                0           --       --      top_build13.rst
+thirteenth build, GR            slice  global route      0.0       0.0        16.1, -0.9        --          --       57.3%   top_build13.rst
+thirteenth build, route         slice  detailed route    -1.5      -4.9       12.9, -8.0        --          0        57.3%   top_build13.rst
+thirteenth build, ECO           slice  ECO               0.0       0.0        14.1, -2.4        --          0        57.3%   top_build13.rst
+thirteenth build, final         slice  final             0.0       0.0        7.7, 4.8          --          0        57.3%   top_build13.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

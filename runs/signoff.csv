@@ -12,13 +12,13 @@ zrop_slice,core_area_um2,33390.8
 zrop_slice,die_area_um2,33443
 zrop_slice,excepted_endpoints,0
 zrop_slice,exceptions,2
-zrop_slice,hold_slack_ns,0.003868
+zrop_slice,hold_slack_ns,0.004828
 zrop_slice,period_ns,1
-zrop_slice,power_mw,53.8421
-zrop_slice,setup_slack_ns,0.010578
+zrop_slice,power_mw,53.8592
+zrop_slice,setup_slack_ns,0.01183
 zrop_slice,synth_cells,42580
 zrop_slice,timed_endpoints,35038
-zrop_slice,wire_length_um,690579
+zrop_slice,wire_length_um,690490
 zrop_top,bench_blocks_per_kcycle_alternating,1000
 zrop_top,bench_blocks_per_kcycle_colliding,500
 zrop_top,bench_blocks_per_kcycle_idle_gaps,1000

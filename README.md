@@ -12,8 +12,8 @@ the central spine, with the right slice of each pair mirrored.
 <img src="runs/zrop_top_gds.png" alt="routed zrop_top, merged GDS" height="400">
 <img src="runs/zrop_slice_gds.png" alt="routed zrop_slice, GDS" height="400">
 
-The left picture is the routed top of the twelfth build (235.008 x 794.88 um, record runs/top_build12.rst), its GDS with the slices' own GDS merged: the four slices around the spine, whose north-south wires on M7 show in violet, and the south band with the block pipeline. The right picture is the tenth build's
-slice GDS (96.768 x 345.6 um, record runs/top_build10.rst), which the twelfth top build uses. In both the
+The left picture is the routed top of the twelfth build (235.008 x 794.88 um, record runs/top_build12.rst), its GDS with the slices' own GDS merged: the four slices around the spine, whose north-south wires on M7 show in violet, and the south band with the block pipeline. The right picture is the thirteenth build's
+slice GDS (96.768 x 345.6 um, record runs/top_build13.rst). In both the
 kit's SRAM cells are empty, as the kit's own platform leaves them, so their
 places show only the wires above them. Both are drawn with metals M1 to M7
 in colour by scripts/gds_picture.py.
@@ -21,10 +21,11 @@ in colour by scripts/gds_picture.py.
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures. The slice is the tenth build, made by make from synthesis
-(runs/top_build10.rst); its figures are its sign-off with --record at
-commit 4ac2206, SIGNOFF PASS. The top is the twelfth build, made by make
-from its mend stage on the eleventh build's ECO database
+figures. The slice is the thirteenth build, made by make from synthesis
+on an empty build folder (runs/top_build13.rst); its figures are its
+sign-off with --record at commit ca68b30, SIGNOFF PASS. The top is the
+twelfth build, with the tenth build's slice, made by make from its mend
+stage on the eleventh build's ECO database
 (runs/top_build12.rst; RTL of 1fa0ce9, flow of cb666eb); its figures are
 its final stage and its sign-off with --record at commit 213882f,
 SIGNOFF OPEN (electrical open, nothing failed). CI passed 10 of 10 at
@@ -37,12 +38,13 @@ runs/signoff.csv holds sign-off's recorded figures.
 | Block rate, colliding | half of the above | 500 | bench +test=workload |
 | Quad latency, uncontended | at most 20 cycles | 15 on the RTL; the bench with its latency check passes on the routed top netlist (gatesim 24 of 24 items, four slices as RTL) | bench; gatesim in the top's sign-off |
 | AHB-Lite crossing | an access in full or not at all under either reset | 28 runs, 38,526 cases pass, the slowest allowed hclk included | make crossing-review |
-| Slice cells | about 26,000 | 34,353 logic cells, 60,699 cells with taps, tree and repair buffers | slice final stage, tenth build |
+| Slice cells | about 26,000 | 34,353 logic cells, 60,699 cells with taps, tree and repair buffers | slice final stage, thirteenth build |
 | Top cells | about 14,000 | 16,211 logic cells, 57,059 cells after the mend | top final stage, twelfth build |
 | Slice outline and utilisation | at most 33,450 um2, 53% at RTL freeze | 33,443 um2, 57.3% | slice sign-off |
-| Slice setup at SS | 0 ps at sign-off | +10.6 ps | slice sign-off |
-| Slice hold | 0 ps at sign-off | +3.9 ps at FF | slice sign-off |
-| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 40.0 ps; clock-pin slew 54.2 ps at TT | slice sign-off |
+| Slice setup at SS | 0 ps at sign-off | +11.8 ps | slice sign-off |
+| Slice hold | 0 ps at sign-off | +4.8 ps at FF | slice sign-off |
+| Slice clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 30.5 ps; clock-pin slew 54.0 ps at TT | slice sign-off |
+| Slice port window, the project's own | 30 ps from the mean late arrival | 33.3 ps at SS (u_fifo/g_entry[0].entry[143]), 26.0 ps at TT, 26.3 ps at FF | make check-slice |
 | Slice static IR drop | at most 1.0% | 0.42% (2.95 mV) | slice sign-off |
 | Slice DRC and LVS | clean | DRC 0 markers, LVS pass, with the kit's SRAM cells empty in the GDS as the kit leaves them | slice sign-off |
 | Top clocks | port skew 50 ps, clock-pin slew 60 ps | port skew 34.7 ps at SS, 30.1 ps at TT, 33.8 ps at FF; clock-pin slew 51.1 ps at TT | top sign-off |
@@ -54,15 +56,16 @@ runs/signoff.csv holds sign-off's recorded figures.
 | Flat timing | 0 ps | passes in func and shift at SS and FF, every register of both levels clocked: func setup +4.4 ps at SS, hold +3.1 ps at FF; every slice port path passes (+12.7 ps at worst, u_slice1 input hold at FF; +17.6 ps setup, u_slice3 outputs); the slices' SRAMs derated by 10% | make flat-timing |
 | Channel between slices | at most 12 um | 8.64 um | check-channel-top |
 | Scan flush | every chain | slice 2 of 2; top 13 of 13 without delays, and 13 of 13 with SDF delays at SS and at FF, on the twelfth build | scan-flush-slice, scan-flush-top, scan-flush-top-sdf |
-| SLVT share | at most 35% per level | slice 0.7%, top 2.2% | make check-slice, check-slvt-top |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at 4ac2206; top SIGNOFF OPEN (28 passed; open electrical) at 213882f | slice and top sign-off |
+| SLVT share | at most 35% per level | slice 0.8%, top 2.2% | make check-slice, check-slvt-top |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 passed) at ca68b30; top SIGNOFF OPEN (28 passed; open electrical) at 213882f | slice and top sign-off |
 
 runs/runs.rst tables every run of record.
 ## Status
 
-The slice is signed off on the tenth build; the top is not (SIGNOFF OPEN
-on the twelfth build, with only electrical open and nothing failed), so
-the design is not. Closed: the specification, interface and review table,
+The slice is signed off on the thirteenth build; the top is not (SIGNOFF
+OPEN on the twelfth build, with only electrical open and nothing failed),
+so the design is not. The thirteenth build's top, with the new slew stage
+and bus guides, had not reached its final stage when this was written. Closed: the specification, interface and review table,
 the Murphi models, the RTL of both levels, the bench with clock-ratio
 runs and tests for the top's mutants and for a fabric reset that cuts an
 access and a plane write held by the setup reads of a one-primitive
@@ -83,32 +86,30 @@ is high, and a request's data are loaded one edge before req rises
 with an asynchronous clear and are left out of the scan chains, since no
 ASAP7 scan flop has one; this is an exception to full scan.
 
-Open, each with its figure in signoff/pending or runs/top_build12.rst:
+Open, each with its figure in signoff/pending, runs/top_build12.rst or
+runs/top_build13.rst:
 
-- Top electrical: 4 pins over 320 ps at SS (407.0 ps worst), 2 at TT
-  and 1 at FF, on nets that the mend's whole route drew long, whose
-  drivers are of the SL flavour already or a slice output.
-  The routed stages can only swap flavours. A wider slew margin before
-  the mend's route stopped its incremental global route, and repeaters by
-  an incremental detailed route diverged. A scratch run with repeaters and
-  a whole route from the unchanged guides left no pin over 320 ps and
-  moved timing by under a picosecond (runs/top_build12.rst section 3.3);
-  it is not yet a stage of the flow.
-- Slice port skew against the project's own 30 ps: +39.4 ps (sign-off's
-  50 ps passes).
-- Bus plan layers (15 items), and mutant survivor 18 (and 91 and 108 of
-  the seed-1 draw), argued in runs/verification.rst section 8, not proved.
-  The bench's interconnect model samples hresetn only at falling hclk
-  edges.
+- Top electrical, twelfth build: 4 pins over 320 ps at SS (407.0 ps
+  worst), 2 at TT and 1 at FF, on nets that the mend's whole route drew
+  long, whose drivers are of the SL flavour already or a slice output.
+  The slew stage (make top-slew) is now in the flow to mend them; no top
+  build has run it yet.
+- Slice port window against the project's own 30 ps: 33.3 ps at SS on
+  the thirteenth build (39.4 ps before the mend's port pass), at a
+  register whose leaf also drives a late register behind a global-route
+  delay buffer; TT and FF pass, and sign-off's 50 ps passes (30.5 ps).
+- Bus plan layers: 15 items on the twelfth build's routed top. The guide
+  lift of flow/bus_guides.tcl left 8 on a trial global route of the
+  thirteenth build's placed top; its routed figure is not yet measured.
+- Mutant survivor 18 (and 91 and 108 of the seed-1 draw), argued in
+  runs/verification.rst section 8, not proved. The bench's interconnect
+  model samples hresetn only at falling hclk edges.
 - No bench runs the slice at LANES = 8 (the benches run it inside the
   top, which never overrides LANES); make check-ports elaborates it, and
   a fault in its LANES = 8 logic alone would pass every bench
   (runs/verification.rst section 10).
 - flow/top_ties.tcl gives each slice_id tie cell and its net one name; the
   final stage renames such nets.
-- The tree stage's comments were shortened after the twelfth build
-  (commit fa0a83a), which changes that stage's stamp, so make runs the top
-  again from its tree stage.
 - Release 1.0 is not made: it needs one clean rebuild in which both levels
   pass.
 
