@@ -353,9 +353,11 @@ returns through its pair's status station, so the credit loop is 11 edges
 for both pairs and the slice FIFO of 12 keeps one block per cycle. The bus
 plan derives how many stations fit within the 20-cycle bound and gives the
 slack of each credit hop. It is held to the routed top by ``make
-check-busplan-top``, which in the build of record passes every station,
-place and width and fails the layer of 14 station groups, whose north-south
-runs went to M3 and M5.
+check-busplan-top``, which on the twelfth build's routed top passes every
+station, place and width and fails the layer of 15 station groups, whose
+north-south runs went to M3 and M5. After each global route the flow now
+moves such runs to M7 in the route guides where M7 has tracks left
+(flow/bus_guides.tcl).
 
 10 Port budgets
 ===============

@@ -98,6 +98,9 @@ thirteenth build, GR            slice  global route      0.0       0.0        16
 thirteenth build, route         slice  detailed route    -1.5      -4.9       12.9, -8.0        --          0        57.3%   top_build13.rst
 thirteenth build, ECO           slice  ECO               0.0       0.0        14.1, -2.4        --          0        57.3%   top_build13.rst
 thirteenth build, final         slice  final             0.0       0.0        7.7, 4.8          --          0        57.3%   top_build13.rst
+thirteenth build, tree          top    clock tree        -50.9     -5,155.9   -69.2, -59.1      --          --       75.6%   top_build13.rst
+thirteenth build, GR            top    global route      -35.6     -3,154.0   15.4, 12.1        0           --       --      top_build13.rst
+thirteenth build, route         top    detailed route    -114.0    -3,609.5   5.6, -12.0        --          0        --      top_build13.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

@@ -160,7 +160,51 @@ FF      --                  -26.3 ps at u_fifo/g_entry[3].entry[142] (pass)
 3.2 Top
 -------
 
-The top's stages follow in section 3.3 as they ran in this session.
+The top was placed against the slice's tree views while the slice routed,
+and its tree stage read the slice's routed views. The following table
+gives its stages as they ran, from the flow's summaries (setup at SS, hold
+at SS and FF).
+
+=================  =======  =========  ===========  ==============  ==========================================
+Stage              Time     WNS (ps)   TNS (ps)     Hold (ps)       Notes
+=================  =======  =========  ===========  ==============  ==========================================
+synthesis          29 s     --         --           --              16,211 logic cells
+placement          83 s     0.0        0.0          12.7            ideal clocks; power grid 202 s, global
+                                                                    placement 273 s
+clock tree         1,557 s  -50.9      -5,155.9     -69.2, -59.1    repaired; 51,933 cells, SLVT 1.4%
+global route       2,270 s  -35.6      -3,154.0     15.4, 12.1      repaired; 0 congested places, 54,392 cells
+detailed route     2,848 s  -114.0     -3,609.5     5.6, -12.0      0 markers (12,950, 1,529, 946, 16, 1, 1,
+                                                                    0); FF hold misses on 27 SI, 4 D pins
+=================  =======  =========  ===========  ==============  ==========================================
+
+The bus guides lifted 2,081 runs on M3 and M5 to M7 (974 beside their
+column) and left 3,076. Counted on the guides as in section 2.1, 7 of the
+16 stations keep bits off M7: the quad and load beat stations of both
+pairs (241 and 218 bits of g_pair[0]'s, 185 and 116 of g_pair[1]'s), the
+store data stations (30 and 79 bits) and g_pair[0]'s clear station (4 of
+33 bits).
+
+The detailed route drew the lifted guides to 0 markers in 2,848 s (the
+seventh build's route went from 10,639 markers after its first iteration
+to 0 in 3,442 s); of the 12,950 markers after its first iteration, 379
+were shorts on M7 and 295 cut spacings on V6. ``make check-busplan-top`` on the
+detailed route (6_route.odb):
+
+===========================  ==================  ==================
+Station                      Twelfth build       Thirteenth, route
+===========================  ==================  ==================
+g_pair[0].u_quad_station     39 of 269 on M7     33 of 269
+g_pair[1].u_quad_station     fail                85 of 269
+g_pair[0].u_load_station     fail                55 of 268
+g_pair[1].u_load_station     fail                163 of 268
+g_pair[0] store data         fail                231 of 257
+g_pair[1] store data         fail                183 of 257
+g_pair[0].u_config_station   fail                29 of 33
+other 9 stations             8 fail, 1 pass      all bits on M7
+layer items failed           15                  7
+===========================  ==================  ==================
+
+Stations, places, widths and feedthroughs pass as before.
 
 4 Not run or open
 =================

@@ -98,9 +98,12 @@ runs/top_build13.rst:
   the thirteenth build (39.4 ps before the mend's port pass), at a
   register whose leaf also drives a late register behind a global-route
   delay buffer; TT and FF pass, and sign-off's 50 ps passes (30.5 ps).
-- Bus plan layers: 15 items on the twelfth build's routed top. The guide
-  lift of flow/bus_guides.tcl left 8 on a trial global route of the
-  thirteenth build's placed top; its routed figure is not yet measured.
+- Bus plan layers: 7 items fail on the thirteenth build's detailed route
+  (15 on the twelfth build's final top), after the guide lift of
+  flow/bus_guides.tcl: the quad, load beat and store data stations of
+  both pairs and g_pair[0]'s clear station keep bits on M3 and M5 where
+  the router's usage leaves no M7 track. The final top of this build is
+  not yet measured.
 - Mutant survivor 18 (and 91 and 108 of the seed-1 draw), argued in
   runs/verification.rst section 8, not proved. The bench's interconnect
   model samples hresetn only at falling hclk edges.
