@@ -101,6 +101,7 @@ thirteenth build, final         slice  final             0.0       0.0        7.
 thirteenth build, tree          top    clock tree        -50.9     -5,155.9   -69.2, -59.1      --          --       75.6%   top_build13.rst
 thirteenth build, GR            top    global route      -35.6     -3,154.0   15.4, 12.1        0           --       --      top_build13.rst
 thirteenth build, route         top    detailed route    -114.0    -3,609.5   5.6, -12.0        --          0        --      top_build13.rst
+thirteenth build, ECO           top    ECO               -123.6    -1,622.1   15.5, 2.2         --          0        75.7%   top_build13.rst
 ==============================  =====  ================  ========  =========  ================  ==========  =======  ======  ===================
 
 The DRC column counts the router's markers. The sign-off run of the first

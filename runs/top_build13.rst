@@ -175,7 +175,21 @@ clock tree         1,557 s  -50.9      -5,155.9     -69.2, -59.1    repaired; 51
 global route       2,270 s  -35.6      -3,154.0     15.4, 12.1      repaired; 0 congested places, 54,392 cells
 detailed route     2,848 s  -114.0     -3,609.5     5.6, -12.0      0 markers (12,950, 1,529, 946, 16, 1, 1,
                                                                     0); FF hold misses on 27 SI, 4 D pins
+ECO                2,888 s  -123.6     -1,622.1     15.5, 2.2       737 new cells, 190 resized; whole route 0
+                                                                    markers (15,458 after its first iteration)
 =================  =======  =========  ===========  ==============  ==========================================
+
+After the ECO's incremental global route the bus guides lifted 451 more
+runs (347 beside their column) and left 2,876. The ECO's worst paths end
+at the far pair's slice inputs: g_pair[1].u_config_station valid_out into
+u_slice3 and u_slice2 cfg_clear (-123.6 and -122.1 ps; launch clock 923.3
+ps, 44 ps after the tree's median, and 280 ps through four repeaters on
+the hop), then quad_dzdy[63] (-99.7 ps) and quad_z0[32] (-70.6 ps). The
+same endpoint read -30.4 ps on the global route's estimate (the router's
+own layers, before the lift) and -114.0 ps on the detailed route; the
+eleventh build's route moved its worst path by a similar 64 ps. The mend,
+whose first session was running when this record was written, and the
+skew stage mend such paths by new repeaters and clock flavours.
 
 The bus guides lifted 2,081 runs on M3 and M5 to M7 (974 beside their
 column) and left 3,076. Counted on the guides as in section 2.1, 7 of the
@@ -209,8 +223,12 @@ Stations, places, widths and feedthroughs pass as before.
 4 Not run or open
 =================
 
-- The top's stages after those in section 3.2, the sign-offs, flat timing,
-  the own checks of the routed top and the scan flushes were not run in
-  this session.
+- The top's mend, skew, slew, reskew and final stages, the top's
+  sign-off, flat timing, the own checks of the final top and the scan
+  flushes of the top were not run to their end in this session. The slew
+  stage has therefore not yet run on a top build.
+- The route of the bus nets alone (section 2.1) stopped with a double free
+  after its last iteration, so its wires were not checked; the build's
+  own route (section 3.2) is the routed evidence.
 - The slice's own port window still misses 30 ps at SS by 3.3 ps, on a leaf
   shared by an early register and one behind a global-route delay buffer.

@@ -29,7 +29,7 @@ stage on the eleventh build's ECO database
 (runs/top_build12.rst; RTL of 1fa0ce9, flow of cb666eb); its figures are
 its final stage and its sign-off with --record at commit 213882f,
 SIGNOFF OPEN (electrical open, nothing failed). CI passed 10 of 10 at
-ea844b8.
+2d886bb.
 runs/signoff.csv holds sign-off's recorded figures.
 
 | Target | Specification | Measured | Run |
