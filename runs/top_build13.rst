@@ -187,9 +187,12 @@ ps, 44 ps after the tree's median, and 280 ps through four repeaters on
 the hop), then quad_dzdy[63] (-99.7 ps) and quad_z0[32] (-70.6 ps). The
 same endpoint read -30.4 ps on the global route's estimate (the router's
 own layers, before the lift) and -114.0 ps on the detailed route; the
-eleventh build's route moved its worst path by a similar 64 ps. The mend,
-whose first session was running when this record was written, and the
-skew stage mend such paths by new repeaters and clock flavours.
+eleventh build's route moved its worst path by a similar 64 ps. The mend
+and the skew stage mend such paths by new repeaters and clock flavours.
+The mend's first session read -59.9 ps (TNS -270.0 ps) at SS and +15.0 ps
+hold at FF before its whole route, with 1,338 new cells, 67 resized and 591
+flavour swaps, and its bus guide pass lifted 522 more runs; its route was
+running when this record was written.
 
 The bus guides lifted 2,081 runs on M3 and M5 to M7 (974 beside their
 column) and left 3,076. Counted on the guides as in section 2.1, 7 of the
